@@ -1,0 +1,194 @@
+Taveta-DMB specification
+========================
+
+Taveta-DMB is the displacement micro-map binner of the tiler. It takes base triangles from the geometry front end, subdivides each one barycentrically up to level 5 against a pyramid of displacement bounds, and sends every node that no longer straddles a 32 x 32 pixel tile edge as tile records to the memory fabric. The block runs on one 937.5 MHz clock (1066.67 ps) in ASAP7 and is implemented flat. The ports, packets, records, registers and the binning arithmetic are given in the interface page, and this page describes how the block does it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Per
+     - Function
+   * - input port
+     - dmb_input_port
+     - block
+     - two-entry skid buffer behind flops at the west pins, in_ready from a flop
+   * - input decoder
+     - dmb_decoder
+     - block
+     - decodes one packet a cycle, holds loads, configuration writes and batch ends until their condition is met, owns the registers, level-0 bounds and resident flags
+   * - triangle distributor
+     - dmb_distributor
+     - block
+     - keeps a free-entry list for every lane's triangle store and writes each triangle into the lane with the most free entries (lowest index on a tie)
+   * - lane
+     - dmb_lane
+     - lane
+     - triangle store, pending queue, context scheduler, subdivision stack, vertex pipeline and node evaluator
+   * - bank crossbar
+     - dmb_bank_crossbar
+     - block
+     - request network, one fixed-priority arbiter per bank (pyramid load first, then lane 0 highest), equal-word merging, the eight pyramid banks and the return path
+   * - emit crossbar
+     - dmb_emit_crossbar
+     - block
+     - a two-entry queue for every lane and staging bank, and one writer per staging bank that forms records
+   * - staging bank
+     - dmb_staging_bank
+     - 4
+     - a 128-record ring in a two-port register file
+   * - packer
+     - dmb_packer
+     - block
+     - forms output beats from the staging banks, register responses and batch-end markers
+   * - output port
+     - dmb_output_port
+     - block
+     - output register and skid register at the east pins, loaded by out_ready within the cycle
+
+Lane count is the parameter ``LANES`` of the top (3 to 6, default 4). Every lane unit and memory is replicated by it, and the crossbar widths follow it. There are always eight pyramid banks and four staging banks.
+
+Memories
+--------
+
+Every macro sits behind a wrapper. The behavioural models of all four macros are the project's own, because the kit ships none with the right ports for three of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Count
+     - Macro
+     - Words x bits
+     - Ports
+     - Wrapper
+   * - triangle store
+     - LANES
+     - fakeram7_64x256
+     - 64 x 256
+     - 1RW
+     - dmb_triangle_store
+   * - subdivision stack
+     - LANES
+     - fakeregfile_64x64
+     - 64 x 64
+     - 1R1W
+     - dmb_stack_memory
+   * - pyramid bank
+     - 8
+     - fakeram_256x64
+     - 256 x 64
+     - 1RW
+     - dmb_pyramid_memory
+   * - staging bank
+     - 4
+     - fakeregfile_128x64
+     - 128 x 64
+     - 1R1W
+     - dmb_staging_memory
+
+Every macro registers its read data, so a read issued in one cycle is available in the next. A read of a word that is written in the same cycle returns the old word.
+
+Pyramid word w of the global layout (slot times 341 plus the word's offset) lives in bank ``w mod 8`` at index ``w div 8``. Six slots need 2046 of the 2048 words. Three consecutive words lie in three different banks, so a pyramid load writes its words in one cycle.
+
+Refine-or-emit loop
+-------------------
+
+Each lane holds 12 contexts. A context owns one slot in every 12 cycles, chosen by a barrel counter, and has at most one node in the loop. The node travels the 12 stages as a token and returns to its context's next slot. No stall reaches the loop. A token that cannot finish comes round again unchanged and is evaluated again in the next slot of its context. This replay is the only back-pressure inside a lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - context select, a free context takes the oldest pending triangle, stack read of the top frame
+   * - 1
+     - child select, the child's bound from the frame, address of the child's children word, triangle store read
+   * - 2
+     - request flops towards the bank field, vertex level 1
+   * - 3
+     - bank arbitration and bank read, vertex level 2
+   * - 4
+     - bank data flops at the bank field, vertex level 3
+   * - 5
+     - return crossbar, data flops in the lane, vertex level 4
+   * - 6
+     - bound times direction products, vertex level 5
+   * - 7
+     - box assembly from the vertex extremes and the products
+   * - 8
+     - culling, clamping, tile indices of the box edges and the straddle test
+   * - 9
+     - refine, emit or replay decision, box width and height
+   * - 10
+     - stack write of the children word as a new frame, emit queue write
+   * - 11
+     - context state update
+
+A frame is the 64-bit pyramid word that holds the bounds of four siblings. A node takes its own bound from its frame (the level-0 node from the slot's level-0 register), and the bank request of stages 2 to 5 fetches the node's children word, which becomes the next frame if the node is refined. A level-5 node makes no request. A refused request matters only when the node is then refined, since an emitted node needs no children word.
+
+Frames are kept per context in a fixed region of five stack entries (entry ``5 * context + level - 1``, 60 of the 64), so the stack cannot overflow. Each context keeps in flops its busy flag, store entry, pyramid slot, depth, path, the pending-child mask of each of its five frames and the tile cursor of a leaf that takes several passes. One stack read and at most one stack write therefore happen per slot. A consumed child clears its bit in the mask, and a frame whose mask is empty is popped in the same update, so the next slot reads the new top frame.
+
+A token is replayed when its store read lost the store port to a triangle write, when it would refine but its request was refused, or when its emit needs a queue that has no credit. The lane keeps one credit counter for each of its four emit queues, so the decision in stage 9 is exact.
+
+The vertex pipeline runs beside stages 2 to 6. It takes the base vertices from the store data and applies one level of the path in each stage, passing the vertices through unchanged above the node's level. A macro output is always registered before a long wire, and the request and return crossbars each have a full cycle.
+
+The decision stage also computes the box width and height in pixels, saturated to 8 bits, into registers that carry a keep attribute. The base design does not read them. They are the hook for the small-node early emit, which compares them with the configuration field early_emit_size, and they are kept so that change stays within its cell budget.
+
+Emit path
+---------
+
+A pass emits a group of up to 2 x 2 tiles. The lane sends one descriptor (tag, level, path, bound and the group's origin tile, 59 bits) with a bank enable and a 2-bit tile select for each staging bank, 71 bits in all. The touched tiles of a pass are dealt to the staging banks in rotation from a pointer that each lane advances by the number of records, so the records of one pass go to different banks and a strip of triangles along one tile row still fills all four banks. The writer of each staging bank takes one entry a cycle from the lane queues in round-robin order, adds the tile offset to the origin and writes the record into its ring.
+
+The packer keeps the head record of every staging bank in a register. Whenever the output can take a beat, it sends the records present, one from each bank that has one, in that bank's slot, with null records in the others. It never waits for all four banks. Register responses and batch-end markers come from the decoder in their own beats and go ahead of tile records. A batch-end marker is released by the decoder only when every lane, queue, ring and head register is empty, so it follows the last record of its batch.
+
+Decoder
+-------
+
+The decoder takes one packet a cycle from the input port. A triangle is checked against its slot's resident flag, then passed to the distributor, which writes it into a lane's store and raises the slot's triangle count. The count falls when a context retires the triangle. A pyramid load is held while its slot's count is above zero and is then written, taking precedence over lane reads at each bank it writes. A configuration write is held until every lane is empty. A batch end is held until the block is empty apart from the output port.
+
+Clocks, reset and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - clk
+     - clk
+     - 1066.67 ps
+     - every register and macro in functional mode
+   * - scan_clk
+     - scan_clk
+     - 10 ns
+     - every register in scan shift, asynchronous to clk
+
+A clock mux wrapper at the root selects scan_clk when test_mode is high. Clock gates are wrapper instances of the kit's integrated clock gate, one for each register group with its own enable, with the test enable tied to scan_en. rst_n clears a two-stage synchronizer asynchronously, and its output resets every other register synchronously, because no ASAP7 scan flop has an asynchronous reset. In test_mode the synchronizer output is held inactive. in_ready and out_valid are gated by the synchronizer output, so neither port offers or accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks timed
+   * - func
+     - test_mode 0, scan_en 0
+     - clk
+   * - shift
+     - test_mode 1, scan_en 1
+     - scan_clk
+
+Full scan is inserted after synthesis into 16 chains stitched by placement. The scan ports are declared in the RTL and tied off there.
+
+Throughput
+----------
+
+Each lane issues one node a cycle while its contexts have work. A pass is lost when a refined node's request was refused and when a triangle write takes the store port. If every lane asked for a different, uniformly spread word in every cycle, only ``8 (1 - (7/8)**4) = 3.31`` of 4 requests would be granted, and lane 3 would get 0.67 of its own. That is why a node fetches only its children word, level-5 nodes make no request, a refusal matters only for a refined node, and equal words share one read. With about half of the nodes requesting and half of those refined, the loss is a few percent, plus 2.5% for store writes at 40 nodes a triangle. The goal is a sustained bench_node_rate_milli of at least 900.

@@ -1,0 +1,19 @@
+module dmb_triangle_store (
+  input          clk,
+  input          enable,
+  input          write,
+  input  [5:0]   index,
+  input  [255:0] write_data,
+  output [255:0] read_data
+);
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (index),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
