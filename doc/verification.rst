@@ -1,0 +1,265 @@
+Taveta-DMB verification
+=======================
+
+Taveta-DMB is verified at its ports by one self-checking testbench, ``tb_taveta_dmb``, written from the interface specification alone. A reference model in Python turns packet lists into expected outputs, a case generator writes those expectations into text files, and the testbench drives the packets into the block and checks every output beat against the files. The testbench never looks inside the design, and it takes the lane count from the ID register.
+
+Reference model
+---------------
+
+``model/dmb_model.py`` is written from the interface specification (sections Packets, Binning and Registers) and uses the Python standard library only. It decodes packets one at a time in arrival order, which is the order the block decodes them. A triangle is therefore binned with the pyramid contents and screen size left by every packet ahead of it, which is the outcome the specification gives for loads and configuration writes that meet triangles in flight.
+
+The model holds six slots of 341 words, the level-0 bounds, the resident flags and the configuration. A reset clears the flags, the counters and the configuration and keeps the words. It bins a triangle by the exact integer recursion of the specification (midpoints, bound times direction, culling, clamping, tile range, straddle test) and returns the records, the refined, emitted and culled node counts, and the loop passes: one for each refined node and ``ceil(nx / 2) * ceil(ny / 2)`` for each emitted node. It raises an error when a triangle would read a pyramid word that no load has written, so a case can never depend on memory contents left from power-up.
+
+For each register read the model gives the expected response with a mask. ID, CONFIG, RESIDENT, TRIANGLES and DROPPED are exact, and a read of an unlisted address expects zero. The other registers depend on timing inside the block and are checked as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Check
+   * - ID
+     - bits 31:8 equal 0x7DB001 and bits 7:0 equal the lane count read at the start of the run
+   * - RECORDS
+     - exact when no triangle has been sent since the last batch end, otherwise between the count at that batch end and the count after the pending records
+   * - STATUS
+     - bits 31:4 zero, bit 2 exact once the last dropped triangle is three or more packets back, bits 0, 1 and 3 not checked in the response
+   * - PASSES_n
+     - zero for n at or above the lane count, and the sum over the lanes equal to the model's pass total wherever a case asks for it
+
+The model's own checks are in ``tests/test_dmb_model.py``, worked by hand: a triangle inside one tile, a root that straddles with children that do not, a point on a tile corner refined to 1024 level-5 nodes of 2 x 2 tiles (1365 passes, 4096 records), a leaf of 3 x 3 tiles (four passes), culling, clamping at both screen edges, loads past offset 340, blocks 6 and 7, root-only loads, counters, marker and response encodings, and a load behind a triangle.
+
+Case files
+----------
+
+``tests/generate_cases.py`` writes every case file into ``tests/cases/`` from fixed seeds, so two runs of it give identical files. Each file starts with a comment line naming the command. A file is read one line at a time, and the first letter of a line gives its meaning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Fields
+     - Meaning
+   * - ``p``
+     - type, body, records, hash, listed, flags
+     - one input packet (type in bits 255:252, body in 251:0), followed by its listed records and, for a read or batch end, a ``c`` line
+   * - ``r``
+     - record bits 45:0
+     - one expected tile record of the triangle above, whose tag fills bits 61:46
+   * - ``c``
+     - record, mask, low, high, check
+     - the expected response or marker of the packet above
+   * - ``L``
+     - slot, seed, low, high, spread, root
+     - 114 loads that fill a whole slot from a xorshift64* sequence that model and testbench share
+   * - ``F``
+     - count, packet, record
+     - copies of one small triangle with tags counting up, each with one record
+   * - ``o``, ``v``, ``w``
+     - mode and value
+     - out_ready pattern, percentage of cycles in which a packet is offered, idle cycles
+   * - ``q``, ``e``
+     -
+     - wait until every expected output has arrived and the block is idle, then go on (``q``) or end the run (``e``)
+   * - ``s``
+     - mode, value, lanes
+     - read PASSES_0 to PASSES_7: window start, window end, or a check of the sum
+   * - ``R``, ``X``
+     - trigger, argument, phase, length
+     - arm a reset and mark the point in the stream where traffic resumes after it
+   * - ``f``
+     - skip, count
+     - tile beats of the current batch that must be full and in consecutive cycles
+   * - ``k``, ``K``
+     - lanes
+     - end of the workload stream for one lane count, and the start of that lane count's batch end
+   * - ``l``, ``m``, ``h``, ``t``
+     -
+     - a held load must show on load_wait, model statistics, a hash self-check, the cycle limit
+
+Triangles with up to 24 records list them, and every triangle carries the count and the 64-bit sum of the splitmix64 hash of its records. The hash sum checks a large triangle's records as a multiset without listing them, and the ``h`` lines make each run first check that the testbench computes the same hash as the model.
+
+Testbench
+---------
+
+The testbench instantiates ``taveta_dmb dut`` with no parameter override. It drives clk from ``+period_ns`` (1.0667 ns by default), holds test_mode, scan_en, scan_clk and scan_in low, and reads the case named by ``+test=NAME`` (with ``+seed=N``, the file ``NAME_N``). All inputs change 1 ps after a rising edge, and all outputs are sampled just before the next one. A run starts with rst_n high, asserts it for 8 edges, reads ID, and then follows the case file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - tile records
+     - each record belongs to a triangle of the batch now leaving, with records still owed, and matches the listed records where there are some. At the marker every triangle of the batch has sent all its records and its hash sum matches.
+   * - responses and markers
+     - in packet order, alone in record 0 of their beat with null records 1 to 3, equal to the model under its mask
+   * - beats
+     - no beat of four null records, no unknown bits, no record of kind 0 that is not all zero
+   * - handshake
+     - a beat offered and not taken stays offered and unchanged. in_ready, out_valid, out_data and cp_status do not change within a cycle except when rst_n falls.
+   * - reset
+     - in_ready and out_valid are low at every edge while rst_n is low and at the first two edges after it rises. cp_status is zero from the second edge of the reset to the second edge after it.
+   * - done
+     - high exactly in the cycle one or two edges after each marker is taken. The delay is learned at the first marker and must then stay the same.
+   * - error
+     - low until a triangle for a non-resident slot has been sent since reset, never falls without a reset, and equals that condition when the block is quiet
+   * - load_wait
+     - low until a load has been sent since reset, low when the block is quiet, and seen high where a case says a load was held
+   * - idle
+     - low after 8 edges in which records or responses were owed and no packet was accepted, and high within 4000 cycles once nothing is owed
+
+A run prints BENCH FAIL with the cycle and the reason at the first mismatch and stops there. It fails on its cycle limit, after 20000 cycles without a transfer while work is owed, on a reset trigger that is never met, and on an unreadable or missing case file. Otherwise its last line is BENCH PASS.
+
+Resets are asserted at a phase of the clock period given in the case and held for a given number of edges, 4 at the least. A reset is triggered after a number of cycles, in a given cycle of an output beat being held, in a given cycle of an input beat being offered while in_ready is low, or in a cycle in which in_valid and in_ready are both high, so that the transfer would complete at the next edge. The packet on offer stays on in_valid through the reset and is not counted. When rst_n rises, the first packet after the reset is offered at once, so it meets the third edge, the first at which it can be accepted. Traffic cut by a reset contains no loads, because the model could not know which of their words were written.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Drives
+     - Checks
+     - Review finding
+   * - ``+test=workload``
+     - six slots loaded, then triangles over all six slots and a 60 x 34 tile screen, 44.8 node evaluations each on average, out_ready high
+     - figures over the steady window, every record, PASSES sum equal to the model at the end
+     - bank contention and the throughput figure
+   * - ``+test=reset``
+     - reset in cycles 0 to 3 of an output beat held, in cycles 0 to 2 of an input beat offered against a low in_ready, and in cycles where an input transfer is about to complete, at five phases and lengths 4 to 13
+     - no transfer in reset, RESIDENT 0, registers at reset values, a triangle for an old slot dropped, the surviving words used again after root-only loads
+     - west port during reset, level-0 bounds after reset
+   * - ``+test=reset_short``
+     - 15 resets of 4 edges at random cycles and phases in mixed traffic, some back to back
+     - as ``reset``
+     - west port during reset
+   * - ``+test=ready_toggle``
+     - out_ready toggling every cycle, input offered every cycle and half of the cycles
+     - no lost or repeated beat, every record and response
+     - registered out_ready
+   * - ``+test=ready_random``
+     - out_ready high in 50, 90 and 15 percent of cycles
+     - as ``ready_toggle``
+     - registered out_ready
+   * - ``+test=packer_rate``
+     - 48 triangles on tile corners whose dense branch ends in 64 level-5 nodes of 2 x 2 tiles, the branch placed differently in each slot
+     - 1572 consecutive full beats from the tenth to the sixtieth percentile of the batch's beats
+     - registered out_ready
+   * - ``+test=strip``
+     - 48 triangles inside tile row 7, then one triangle with a single record and its batch end
+     - every record, marker counts 10127 and 1, the done pulse, idle afterwards
+     - staging banks by tile parity
+   * - ``+test=same_block``
+     - bursts of 24 equal triangles in one slot, then equal triangles with reads between them
+     - every record, PASSES sum per burst
+     - bank contention
+   * - ``+test=load_order``
+     - a triangle followed at once by a load of its slot, first with the stores empty, then after 1100 small triangles while out_ready is high one cycle in 16
+     - triangles ahead of the load binned with the old root and words, those behind with the new, load_wait seen high
+     - pyramid load against a queued triangle
+   * - ``+test=registers``
+     - every register, configuration writes behind triangles in flight, ignored types 0 and 6 to 15, loads with root clear and set, offsets 339 to 511, blocks 6 and 7, minimum above maximum, culled and clamped nodes, extreme directions
+     - responses, records and pass sums
+     -
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - a random mix of every packet type under changing out_ready and input patterns
+     - everything above except the figures
+     -
+
+The stores-full part of ``load_order`` does not need the lane count. With out_ready high one cycle in 16, about four triangles leave per 16 cycles, the stores stay full, and the triangle ahead of the load reaches the distributor when a store entry has just been taken.
+
+Figures
+-------
+
+The workload run opens its steady window once the input has been held off for 16 cycles, which happens when the triangle stores are full, and closes it 2500 cycles later while triangles are still being sent. At each end it reads PASSES_0 to PASSES_7, and the window of lane n runs from the response of its first read to that of its second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Computed as
+   * - ``node_rate_milli``
+     - for every lane, the PASSES_n difference times 1000 over the lane's window in cycles, averaged over the lanes
+   * - ``node_rate_min_lane_milli``
+     - the lowest lane of the same
+   * - ``records_per_beat_milli``
+     - tile records times 1000 over beats transferred in the window
+   * - ``steady_start_ns``, ``steady_end_ns``
+     - the window in simulation time, for the power analysis
+   * - ``cycles``
+     - clock cycles of the whole run, printed by every run
+
+The workload stream is cut at a length chosen for the lane count (168 triangles a lane plus 30), and the run fails if the stream ends before the window closes.
+
+Results
+-------
+
+Results on the RTL at four lanes, built with Verilator 5.046 (``--binary --timing``), at 1.0667 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Result
+   * - ``workload``
+     - 11273
+     - pass
+   * - ``reset``
+     - 8689
+     - pass
+   * - ``reset_short``
+     - 10738
+     - pass
+   * - ``ready_toggle``
+     - 5116
+     - pass
+   * - ``ready_random``
+     - 10863
+     - pass
+   * - ``packer_rate``
+     - 4203
+     - pass
+   * - ``strip``
+     - 4482
+     - pass
+   * - ``same_block``
+     - 5470
+     - pass
+   * - ``load_order``
+     - 16898
+     - pass
+   * - ``registers``
+     - 20364
+     - pass
+   * - ``random +seed=1``
+     - 14738
+     - pass
+   * - ``random +seed=2``
+     - 15070
+     - pass
+
+All twelve runs take about 2 s together. The workload gives ``node_rate_milli`` 946, ``node_rate_min_lane_milli`` 926 and ``records_per_beat_milli`` 3652 over a window of 2505 cycles. The runs also pass with every register and memory started at random values and at all ones.
+
+Running
+-------
+
+From the repository root, with the kit's three cells used by the wrappers (ICGx1_ASAP7_75t_L, INVx2_ASAP7_75t_L and AO22x2_ASAP7_75t_L) given as behavioural models in ``CELLS``::
+
+    python3 tests/test_dmb_model.py
+    python3 tests/generate_cases.py
+    verilator --binary --timing -Wno-fatal -Irtl -Itb --top-module tb_taveta_dmb \
+        tb/tb_taveta_dmb.sv rtl/*.v rtl/models/*.v $CELLS -o tb_taveta_dmb
+    obj_dir/tb_taveta_dmb +test=workload +period_ns=1.0667
+
+``+show_tag=HEX`` prints the records of one triangle as they leave, and ``+show_beats`` prints the record count of every tile beat.
+
+Not checked
+-----------
+
+- Scan: test_mode, scan_en and the scan chains are held inactive in every run.
+- The order of tile records within a batch, which the specification leaves free.
+- STATUS bits 0, 1 and 3 as read through the register, and bit 2 directly behind a drop, because their value depends on cycles inside the block. The pins are checked instead.
+- Which lane bins a triangle, bank arbitration and equal-word merging, which the specification makes invisible in the records. They show only in the figures and in PASSES_n.
+- Whether the first packet after a reset is accepted at the third edge. The specification allows it there and the testbench accepts any later edge.
+- The workload cut points and stall trigger are only tried at four lanes. At three, five or six lanes the stream length rests on an estimate of the store capacity.
