@@ -118,17 +118,17 @@ Each lane holds 12 contexts. A context owns one slot in every 12 cycles, chosen 
    * - 5
      - return crossbar, data flops in the lane, vertex level 4
    * - 6
-     - bound times direction products, vertex level 5
+     - bound times direction products, vertex level 5, stack write of the children word
    * - 7
      - box assembly from the vertex extremes and the products
    * - 8
-     - culling, clamping, tile indices of the box edges and the straddle test
+     - culling, clamping, tile indices of the box edges, the straddle test, box width and height
    * - 9
-     - refine, emit or replay decision, box width and height
+     - refine, emit or replay decision, credits, rotation, pass count
    * - 10
-     - stack write of the children word as a new frame, emit queue write
+     - emit queue write, next context state
    * - 11
-     - context state update
+     - context state loaded, retire
 
 A frame is the 64-bit pyramid word that holds the bounds of four siblings. A node takes its own bound from its frame (the level-0 node from the slot's level-0 register), and the bank request of stages 2 to 5 fetches the node's children word, which becomes the next frame if the node is refined. A level-5 node makes no request. A refused request matters only when the node is then refined, since an emitted node needs no children word.
 
@@ -136,9 +136,11 @@ Frames are kept per context in a fixed region of five stack entries (entry ``5 *
 
 A token is replayed when its store read lost the store port to a triangle write, when it would refine but its request was refused, or when its emit needs a queue that has no credit. The lane keeps one credit counter for each of its four emit queues, so the decision in stage 9 is exact.
 
-The vertex pipeline runs beside stages 2 to 6. It takes the base vertices from the store data and applies one level of the path in each stage, passing the vertices through unchanged above the node's level. A macro output is always registered before a long wire, and the request and return crossbars each have a full cycle.
+The children word is written into the stack in stage 6, as soon as it arrives, at the entry of the next level's frame. That entry is unused until the node is refined, so a write for a node that is then emitted or replayed does no harm, and the word need not be carried to stage 10.
 
-The decision stage also computes the box width and height in pixels, saturated to 8 bits, into registers that carry a keep attribute. The base design does not read them. They are the hook for the small-node early emit, which compares them with the configuration field early_emit_size, and they are kept so that change stays within its cell budget.
+The vertex pipeline runs beside stages 2 to 6. It keeps corner 0 and the two base edges, and applies one level of the path in each stage as one carry-save add (``P0' = 2 P0 + s (c0 E1 + c1 E2)``, with the sign s changing at every child 3), so that a level costs one adder instead of three midpoints. The box extremes are then corner 0 plus the lowest and highest base edge combinations, scaled by ``2**(5 - level)``, which gives the same box as the midpoint construction of the interface page. A macro output is always registered before a long wire, and the request and return crossbars each have a full cycle.
+
+Stage 8 also computes the box width and height in pixels, saturated to 8 bits, into registers that carry a keep attribute. The base design does not read them. They are the hook for the small-node early emit, which compares them with the configuration field early_emit_size, and they are kept so that change stays within its cell budget.
 
 Emit path
 ---------

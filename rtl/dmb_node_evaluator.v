@@ -40,31 +40,27 @@ module dmb_node_evaluator (
 );
 
   // stage 6 products
-  // the factor order comes from the operands, because a minimum above its
+  // both products are registered and the order is chosen in stage 7, which
+  // keeps the bound compare out of the multiplier path; a minimum above its
   // maximum is legal and a negative direction reverses the products
   wire [7:0] bound_min = bound6[7:0];
   wire [7:0] bound_max = bound6[15:8];
   wire       ordered = {!bound_min[7], bound_min[6:0]} <= {!bound_max[7], bound_max[6:0]};
-  wire       forward_x = ordered ^ direction6[7];
-  wire       forward_y = ordered ^ direction6[15];
-
-  wire [7:0]  factor_low_x = forward_x ? bound_min : bound_max;
-  wire [7:0]  factor_high_x = forward_x ? bound_max : bound_min;
-  wire [7:0]  factor_low_y = forward_y ? bound_min : bound_max;
-  wire [7:0]  factor_high_y = forward_y ? bound_max : bound_min;
   wire [15:0] direction_x = {{8{direction6[7]}}, direction6[7:0]};
   wire [15:0] direction_y = {{8{direction6[15]}}, direction6[15:8]};
 
   // signed 8 x 8 products as the low half of sign-extended operands
-  wire [15:0] product_low_x = {{8{factor_low_x[7]}}, factor_low_x} * direction_x;
-  wire [15:0] product_high_x = {{8{factor_high_x[7]}}, factor_high_x} * direction_x;
-  wire [15:0] product_low_y = {{8{factor_low_y[7]}}, factor_low_y} * direction_y;
-  wire [15:0] product_high_y = {{8{factor_high_y[7]}}, factor_high_y} * direction_y;
+  wire [15:0] product_min_x = {{8{bound_min[7]}}, bound_min} * direction_x;
+  wire [15:0] product_max_x = {{8{bound_max[7]}}, bound_max} * direction_x;
+  wire [15:0] product_min_y = {{8{bound_min[7]}}, bound_min} * direction_y;
+  wire [15:0] product_max_y = {{8{bound_max[7]}}, bound_max} * direction_y;
 
-  reg [15:0] extent_low_x;
-  reg [15:0] extent_high_x;
-  reg [15:0] extent_low_y;
-  reg [15:0] extent_high_y;
+  reg [15:0] scaled_min_x;
+  reg [15:0] scaled_max_x;
+  reg [15:0] scaled_min_y;
+  reg [15:0] scaled_max_y;
+  reg        forward_x;
+  reg        forward_y;
   reg [15:0] bound7;
   reg [15:0] tag7;
   reg [2:0]  block7;
@@ -72,10 +68,12 @@ module dmb_node_evaluator (
   reg        granted7;
 
   always @(posedge stage_clock[7]) begin
-    extent_low_x <= product_low_x;
-    extent_high_x <= product_high_x;
-    extent_low_y <= product_low_y;
-    extent_high_y <= product_high_y;
+    scaled_min_x <= product_min_x;
+    scaled_max_x <= product_max_x;
+    scaled_min_y <= product_min_y;
+    scaled_max_y <= product_max_y;
+    forward_x <= ordered ^ direction6[7];
+    forward_y <= ordered ^ direction6[15];
     bound7 <= bound6;
     tag7 <= tag6;
     block7 <= block6;
@@ -84,6 +82,11 @@ module dmb_node_evaluator (
   end
 
   // stage 7 box
+  wire [15:0] extent_low_x = forward_x ? scaled_min_x : scaled_max_x;
+  wire [15:0] extent_high_x = forward_x ? scaled_max_x : scaled_min_x;
+  wire [15:0] extent_low_y = forward_y ? scaled_min_y : scaled_max_y;
+  wire [15:0] extent_high_y = forward_y ? scaled_max_y : scaled_min_y;
+
   reg [22:0] box_low_x;
   reg [22:0] box_high_x;
   reg [22:0] box_low_y;

@@ -1,5 +1,5 @@
 module taveta_dmb #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input          clk,
   input          scan_clk,
