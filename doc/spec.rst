@@ -36,7 +36,7 @@ Units
    * - emit crossbar
      - dmb_emit_crossbar
      - block
-     - a two-entry queue for every lane and staging bank, and one writer per staging bank that forms records
+     - a four-entry queue for every lane and staging bank, and one writer per staging bank that forms records
    * - staging bank
      - dmb_staging_bank
      - 4

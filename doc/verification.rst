@@ -54,6 +54,9 @@ Case files
    * - ``F``
      - count, packet, record
      - copies of one small triangle with tags counting up, each with one record
+   * - ``D``
+     - count, flags, packet
+     - copies of one packet that produces no output, such as a dropped triangle
    * - ``o``, ``v``, ``w``
      - mode and value
      - out_ready pattern, percentage of cycles in which a packet is offered, idle cycles
@@ -142,7 +145,7 @@ Runs
      - as ``ready_toggle``
      - registered out_ready
    * - ``+test=packer_rate``
-     - 48 triangles on tile corners whose dense branch ends in 64 level-5 nodes of 2 x 2 tiles, the branch placed differently in each slot
+     - 48 triangles on tile corners whose dense branch ends in 64 level-5 nodes of 2 x 2 tiles, the branch placed differently in each slot, out_ready high from the start
      - 1572 consecutive full beats from the tenth to the sixtieth percentile of the batch's beats
      - registered out_ready
    * - ``+test=strip``
@@ -154,17 +157,21 @@ Runs
      - every record, PASSES sum per burst
      - bank contention
    * - ``+test=load_order``
-     - a triangle followed at once by a load of its slot, first with the stores empty, then after 1100 small triangles while out_ready is high one cycle in 16
-     - triangles ahead of the load binned with the old root and words, those behind with the new, load_wait seen high
+     - a triangle followed at once by a load of its slot, first with the stores empty, then after 1100 small triangles while out_ready is high one cycle in 16, and a load behind a batch end while out_ready is low
+     - triangles ahead of the load binned with the old root and words, those behind with the new, load_wait seen high, also while the load waits behind the marker
      - pyramid load against a queued triangle
    * - ``+test=registers``
-     - every register, configuration writes behind triangles in flight, ignored types 0 and 6 to 15, loads with root clear and set, offsets 339 to 511, blocks 6 and 7, minimum above maximum, culled and clamped nodes, extreme directions
-     - responses, records and pass sums
+     - every register, configuration writes behind triangles in flight, ignored types 0 and 6 to 15, loads with root clear and set, offsets 339 to 511, blocks 6 and 7, minimum above maximum, culled and clamped nodes, extreme directions, twelve triangles whose level-5 nodes cover tiles 68 to 72 in x and y, 2100 dropped triangles
+     - responses, records and pass sums, DROPPED past 2048
      -
    * - ``+test=random +seed=1``, ``+seed=2``
      - a random mix of every packet type under changing out_ready and input patterns
      - everything above except the figures
      -
+
+The packer_rate run keeps out_ready high from the start, so the staging rings hold little reserve and every beat of the window is full only if each staging bank receives a record in every cycle. With two-entry emit queues, three lanes missed that in 26 of the 1572 beats of the window, because the credit loop of a queue is about four cycles long. The queues were deepened to four entries, and the run passes with its window unchanged.
+
+The twelve triangles at tile 70 in ``registers`` follow a pyramid in which only one path spreads, so each has four level-5 nodes of 5 x 5 tiles. Each of those nodes is emitted in nine passes that step the tile group past tile 64 in x and in y and end with groups one tile wide or tall. The twelve copies are sent back to back with the stores empty, so that they spread over the lanes at any lane count.
 
 The stores-full part of ``load_order`` does not need the lane count. With out_ready high one cycle in 16, about four triangles leave per 16 cycles, the stores stay full, and the triangle ahead of the load reaches the distributor when a store entry has just been taken.
 
@@ -194,7 +201,7 @@ The workload stream is cut at a length chosen for the lane count (168 triangles 
 Results
 -------
 
-Results on the RTL at four lanes, built with Verilator 5.046 (``--binary --timing``), at 1.0667 ns.
+Results on the RTL at its default of three lanes, built with Verilator 5.046 (``--binary --timing``), at 1.0667 ns.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +210,7 @@ Results on the RTL at four lanes, built with Verilator 5.046 (``--binary --timin
      - Cycles
      - Result
    * - ``workload``
-     - 11273
+     - 10228
      - pass
    * - ``reset``
      - 8689
@@ -215,31 +222,55 @@ Results on the RTL at four lanes, built with Verilator 5.046 (``--binary --timin
      - 5116
      - pass
    * - ``ready_random``
-     - 10863
+     - 10836
      - pass
    * - ``packer_rate``
-     - 4203
+     - 4526
      - pass
    * - ``strip``
-     - 4482
+     - 6035
      - pass
    * - ``same_block``
-     - 5470
+     - 5461
      - pass
    * - ``load_order``
-     - 16898
+     - 17004
      - pass
    * - ``registers``
-     - 20364
+     - 23152
      - pass
    * - ``random +seed=1``
-     - 14738
+     - 14784
      - pass
    * - ``random +seed=2``
-     - 15070
+     - 15049
      - pass
 
-All twelve runs take about 2 s together. The workload gives ``node_rate_milli`` 946, ``node_rate_min_lane_milli`` 926 and ``records_per_beat_milli`` 3652 over a window of 2505 cycles. The runs also pass with every register and memory started at random values and at all ones.
+All twelve runs take about 2 s together. In the sign-off bench check at three lanes with four-entry emit queues, the workload gives ``node_rate_milli`` 962, ``node_rate_min_lane_milli`` 955 and ``records_per_beat_milli`` 2796. The runs also pass with every register and memory started at random values and at all ones.
+
+The twelve runs also passed on copies of the RTL with ``LANES`` set to 4, 5 and 6, with the earlier two-entry emit queues and the earlier packer_rate case that held out_ready low at first. The workload figures there were as follows, and were not measured again after the queue change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - ``node_rate_milli``
+     - ``node_rate_min_lane_milli``
+     - ``records_per_beat_milli``
+   * - 4
+     - 946
+     - 926
+     - 3652
+   * - 5
+     - 829
+     - 813
+     - 3998
+   * - 6
+     - 685
+     - 670
+     - 3998
+
+At five and six lanes the output carries four records in almost every beat of the window, so the lanes wait for it and their rate falls below 900.
 
 Running
 -------
@@ -260,6 +291,8 @@ Not checked
 - Scan: test_mode, scan_en and the scan chains are held inactive in every run.
 - The order of tile records within a batch, which the specification leaves free.
 - STATUS bits 0, 1 and 3 as read through the register, and bit 2 directly behind a drop, because their value depends on cycles inside the block. The pins are checked instead.
-- Which lane bins a triangle, bank arbitration and equal-word merging, which the specification makes invisible in the records. They show only in the figures and in PASSES_n.
+- Which lane bins a triangle, bank arbitration, equal-word merging and the order in which the lanes are served at the staging banks, which the specification makes invisible in the records. They show only in the figures and in PASSES_n.
 - Whether the first packet after a reset is accepted at the third edge. The specification allows it there and the testbench accepts any later edge.
-- The workload cut points and stall trigger are only tried at four lanes. At three, five or six lanes the stream length rests on an estimate of the store capacity.
+- The workload cut points rest on an estimate of the store capacity, checked only by the runs at 3 to 6 lanes above.
+- A mutation of the node fetch that moves its child-index part-select outside the 16-bit vector. Verilator keeps only the low four bits of a part-select index, so the mutated select reads the same bits and no run can tell it apart.
+- Two further mutants survived the sign-off mutant run at three lanes with four-entry emit queues. One holds a pyramid bank's write-data clock gate enabled, which loads the write register in cycles where no write follows and so changes nothing at the ports. The other stops the round-robin pointer of staging bank 1's writer, which changes only the order in which lanes are served and so the order of records, which the specification leaves free. No run tells either apart, and the sign-off tool could not try them for equivalence because the design holds memory cells that its prover cannot model.

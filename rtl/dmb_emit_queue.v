@@ -9,56 +9,49 @@ module dmb_emit_queue (
   output [60:0] entry
 );
 
-  reg [1:0]  occupied;
-  reg        write_slot;
-  reg        read_slot;
-  reg [60:0] entry0;
-  reg [60:0] entry1;
+  reg [3:0]  occupied;
+  reg [1:0]  write_slot;
+  reg [1:0]  read_slot;
+  reg [60:0] entries [0:3];
 
-  wire entry0_clk;
-  wire entry1_clk;
+  // four entries cover the credit loop, so one lane can feed a bank every cycle
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : slot_gen
+      wire entry_clk;
 
-  dmb_clock_gate u_entry0_gate (
-    .clk         (clk),
-    .enable      (push & ~write_slot),
-    .test_enable (scan_en),
-    .gated_clk   (entry0_clk)
-  );
+      dmb_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push & (write_slot == slot)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-  dmb_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      (push & write_slot),
-    .test_enable (scan_en),
-    .gated_clk   (entry1_clk)
-  );
-
-  always @(posedge entry0_clk) begin
-    entry0 <= push_entry;
-  end
-
-  always @(posedge entry1_clk) begin
-    entry1 <= push_entry;
-  end
+      always @(posedge entry_clk) begin
+        entries[slot] <= push_entry;
+      end
+    end
+  endgenerate
 
   // the lane holds credits, so a push never meets a full queue
   always @(posedge clk) begin
     if (reset) begin
-      occupied   <= 2'b00;
-      write_slot <= 1'b0;
-      read_slot  <= 1'b0;
+      occupied   <= 4'b0000;
+      write_slot <= 2'd0;
+      read_slot  <= 2'd0;
     end else begin
       if (push) begin
         occupied[write_slot] <= 1'b1;
-        write_slot <= ~write_slot;
+        write_slot <= write_slot + 2'd1;
       end
       if (pop) begin
         occupied[read_slot] <= 1'b0;
-        read_slot <= ~read_slot;
+        read_slot <= read_slot + 2'd1;
       end
     end
   end
 
   assign valid = occupied[read_slot];
-  assign entry = read_slot ? entry1 : entry0;
+  assign entry = entries[read_slot];
 
 endmodule

@@ -174,7 +174,7 @@ module dmb_node_evaluator (
 
   // stage 9 decision
   reg [1:0] rotation;
-  reg [7:0] credit;
+  reg [11:0] credit;
 
   wire evaluated = decide_busy & !lost9;
   wire emit_node = !cull9 & (!straddle9 | decide_leaf);
@@ -196,7 +196,7 @@ module dmb_node_evaluator (
                                (position[1] & wide9 & tall9);
       assign bank_tile[2 * bank + 1] = position[1] | (position[0] & !wide9);
       assign bank_tile[2 * bank] = position[0] & wide9;
-      assign bank_ready[bank] = !bank_need[bank] | (credit[2 * bank +: 2] != 2'd0);
+      assign bank_ready[bank] = !bank_need[bank] | (credit[3 * bank +: 3] != 3'd0);
     end
   endgenerate
 
@@ -209,17 +209,17 @@ module dmb_node_evaluator (
   always @(posedge clk) begin
     if (reset) begin
       rotation <= 2'd0;
-      credit <= 8'b10101010;
+      credit <= {4{3'd4}};
       pass_count <= 32'd0;
       emit_valid <= 1'b0;
       emit_bank_enable <= 4'd0;
     end else begin
       if (emit_pass)
         rotation <= rotation + rotation_step;
-      credit[1:0] <= credit[1:0] + {1'b0, emit_credit_return[0]} - {1'b0, bank_used[0]};
-      credit[3:2] <= credit[3:2] + {1'b0, emit_credit_return[1]} - {1'b0, bank_used[1]};
-      credit[5:4] <= credit[5:4] + {1'b0, emit_credit_return[2]} - {1'b0, bank_used[2]};
-      credit[7:6] <= credit[7:6] + {1'b0, emit_credit_return[3]} - {1'b0, bank_used[3]};
+      credit[2:0] <= credit[2:0] + {2'b00, emit_credit_return[0]} - {2'b00, bank_used[0]};
+      credit[5:3] <= credit[5:3] + {2'b00, emit_credit_return[1]} - {2'b00, bank_used[1]};
+      credit[8:6] <= credit[8:6] + {2'b00, emit_credit_return[2]} - {2'b00, bank_used[2]};
+      credit[11:9] <= credit[11:9] + {2'b00, emit_credit_return[3]} - {2'b00, bank_used[3]};
       if (emit_pass | refine_pass)
         pass_count <= pass_count + 32'd1;
       emit_valid <= emit_pass;

@@ -121,6 +121,8 @@ module tb_taveta_dmb;
   logic [255:0] flood_template;
   logic [45:0]  flood_record;
   logic [15:0]  flood_tag;
+  int     repeat_left;
+  item_t  repeat_item;
   bit     skip_to_label;
   int     label_lanes;
   bit     finished;
@@ -400,6 +402,13 @@ module tb_taveta_dmb;
         flood_record = wide[45:0];
         flood_tag = packet[127:112];
       end
+      "D": begin
+        if ($fscanf(case_file, "%d %h %h", a, b, packet) != 3) fail("unreadable D line in the case file");
+        repeat_left = a;
+        repeat_item = make_item(packet);
+        repeat_item.flags = 8'(b);
+        if ((b & FLAG_RESPONSE) != 0) fail("D line with a response in the case file");
+      end
       "w": void'($fscanf(case_file, "%d", wait_cycles));
       "o": begin
         void'($fscanf(case_file, "%d %d", out_mode, out_value));
@@ -483,6 +492,9 @@ module tb_taveta_dmb;
     while (pending.size() == 0 && !blocked() && !finished) begin
       if (flood_left > 0) begin
         pending.push_back(next_flood_item());
+      end else if (repeat_left > 0) begin
+        pending.push_back(repeat_item);
+        repeat_left--;
       end else begin
         skip_lines();
         read_directive();
@@ -798,6 +810,7 @@ module tb_taveta_dmb;
     pending.delete();
     listed_queue.delete();
     flood_left = 0;
+    repeat_left = 0;
     start_armed = 0;
     end_armed = 0;
     dropped_since_reset = 0;
@@ -854,7 +867,7 @@ module tb_taveta_dmb;
   function automatic void quiet_step(bit at_end);
     case (quiet_phase)
       0: begin
-        if (offering || pending.size() > 0 || flood_left > 0) return;
+        if (offering || pending.size() > 0 || flood_left > 0 || repeat_left > 0) return;
         if (records_owed > 0 || control_queue.size() > 0) return;
         quiet_phase = 1;
         quiet_count = 0;
@@ -1008,6 +1021,7 @@ module tb_taveta_dmb;
     blocked_reset = 0;
     blocked_lanes = 0;
     flood_left = 0;
+    repeat_left = 0;
     skip_to_label = 0;
     finished = 0;
     failed = 0;

@@ -177,6 +177,17 @@ class CaseFile:
         self.tag = (tag + count) % 0xFFFF + 1
         self.lines.append(f"F {count} {template:064x} {first:012x}")
 
+    def repeat(self, count, packet):
+        """Copies of one packet that produces no output, such as a dropped triangle."""
+        flags = None
+        for _index in range(count):
+            outcome = self.model.packet(packet)
+            assert outcome.binning is None and outcome.expectation is None
+            copy_flags = FLAG_DROPPED if outcome.dropped else 0
+            assert flags is None or flags == copy_flags
+            flags = copy_flags
+        self.lines.append(f"D {count} {flags:x} {packet:064x}")
+
     # directives
 
     def wait(self, cycles):
@@ -289,6 +300,17 @@ def trunk_words(branch, wide, narrow):
     return words
 
 
+def spine_words(path, wide, leaf, narrow=(0, 0)):
+    """Words along one path from the root, where only the child on the path spreads, ending in four spread leaves."""
+    words = {}
+    index = 0
+    for level, child in enumerate(path):
+        words[dmb.word_offset(level, index)] = dmb.bound_word([wide if k == child else narrow for k in range(4)])
+        index = index * 4 + child
+    words[dmb.word_offset(len(path), index)] = dmb.bound_word([leaf] * 4)
+    return words
+
+
 # triangles
 
 def random_vertices(rng, center, size):
@@ -316,6 +338,13 @@ def edge_triangle(rng, tile_x, tile_y, size=4.0):
     """A triangle across the left edge of a tile."""
     center = (tile_x * TILE_PX + rng.uniform(-1, 1), tile_y * TILE_PX + rng.uniform(8, 24))
     return random_vertices(rng, center, size)
+
+
+def middle_vertices(tile_x, tile_y):
+    """A one-pixel triangle at the middle of a tile."""
+    x = (tile_x * TILE_PX + TILE_PX // 2) * SUB
+    y = (tile_y * TILE_PX + TILE_PX // 2) * SUB
+    return [(x, y), (x + SUB, y), (x, y + SUB)]
 
 
 def corner_vertices(tile_x, tile_y):
@@ -480,6 +509,16 @@ def case_load_order():
     case.triangle(crossing, (4, 4), 2)
     case.close_batch()
 
+    # behind a batch end whose marker cannot leave
+    case.out_ready(OUT_LOW)
+    case.batch_end()
+    case.packet(dmb.load_packet(2, 0, words[:3]))
+    case.expect_load_wait()
+    case.wait(40)
+    case.out_ready(OUT_HIGH)
+    case.triangle(lone, (0, 0), 2)
+    case.close_batch()
+
     # stores full: a trickle of output keeps every store full while the triangle waits for one
     case.out_ready(OUT_PULSE, 16)
     case.flood(1100, in_tile(2, 2), (0, 0), 0)
@@ -547,6 +586,21 @@ def case_registers():
     case.triangle(in_tile(30, 30), (-128, 127), 1)
     case.close_batch()
     case.read(dmb.REG_RECORDS)
+
+    # level-5 nodes of 5 x 5 tiles past tile 64
+    spine = sorted(spine_words((1, 2, 3, 0), (-3, 3), (-8, 8)).items())
+    for index, (offset, word) in enumerate(spine):
+        case.packet(dmb.load_packet(4, offset, [word], (-3, 3) if index == len(spine) - 1 else None))
+    for _copy in range(12):
+        case.triangle(middle_vertices(70, 70), (127, 127), 4, listed=False)
+    case.close_batch()
+
+    # DROPPED past bit 11
+    case.repeat(2100, dmb.triangle_packet(corner_vertices(2, 2), (0, 0), 0, 7))
+    case.read(dmb.REG_DROPPED)
+    case.read(dmb.REG_STATUS)
+    case.quiet()
+    case.read(dmb.REG_DROPPED)
 
     # configuration behind triangles in flight, then back to a wide screen
     for width, height, early, junk in ((6, 4, 9, 0xFFFF << 20 | 1 << 7 | 1 << 15), (64, 48, 15, 0),
