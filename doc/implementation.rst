@@ -17,22 +17,22 @@ The core is a 3:2 rectangle with its long edges west and east (height 1.5 times 
    * - Quantity
      - Value
    * - standard cells after synthesis, dead logic removal and scan swap
-     - 9,847 um2
+     - 10,663 um2
    * - memories (18)
      - 12,112 um2
-   * - taps and end caps (4,215 placed)
-     - about 250 um2
+   * - taps and end caps (4,907 placed)
+     - about 240 um2
    * - core
-     - 179.28 x 268.92 um (48,212 um2)
+     - 182.52 x 273.78 um (49,970 um2)
    * - die
-     - 181.44 x 272.16 um
+     - 184.68 x 277.02 um
    * - utilization after the tap cells
      - 46.1%
 
 Columns
 ~~~~~~~
 
-The memory widths (103.41 um with one column of stores) leave 75.87 um of the core width for logic. Each of the four logic columns gets the 14 um minimum channel, and the remaining 19.87 um is shared out 0.3, 0.3, 0.2 and 0.2 in the order of the table. The bank field channel is 20 um.
+The memory widths (103.41 um with one column of stores) leave 79.11 um of the core width for logic. Each of the four logic columns gets the 14 um minimum channel, and the remaining 23.11 um is shared out 0.3, 0.3, 0.2 and 0.2 in the order of the table. The bank field channel is 20 um.
 
 .. list-table:: Columns, west to east, at three lanes
    :header-rows: 1
@@ -44,31 +44,31 @@ The memory widths (103.41 um with one column of stores) leave 75.87 um of the co
      - 1.08 to 34.33
      - one fakeram7_64x256 per lane, flush with the west edge, pins facing east; the input port and decoder in the store gap nearest the middle of the edge
    * - lane logic
-     - 34.33 to 54.27
+     - 34.33 to 55.24
      - context scheduler, vertex pipeline and node evaluator of each lane band
    * - subdivision stacks
-     - 54.27 to 62.63
+     - 55.24 to 63.60
      - one fakeregfile_64x64 per lane at the middle of its band, pins facing west
    * - fetch
-     - 62.63 to 82.57
+     - 63.60 to 84.51
      - bank request flops and the lane side of the return path
    * - pyramid banks, west
-     - 82.57 to 99.29
+     - 84.51 to 101.23
      - four fakeram_256x64, pins facing east
    * - bank channel
-     - 99.29 to 119.29
+     - 101.23 to 121.23
      - bank arbiters, bank-side flops and return muxes
    * - pyramid banks, east
-     - 119.29 to 136.01
+     - 121.23 to 137.95
      - four fakeram_256x64, pins facing west
    * - emit
-     - 136.01 to 153.95
+     - 137.95 to 156.55
      - emit queues and record writers
    * - staging banks
-     - 153.95 to 162.31
+     - 156.55 to 164.91
      - four fakeregfile_128x64, pins facing west
    * - packer
-     - 162.31 to 180.36
+     - 164.91 to 183.60
      - packer, output register and the out_ready buffer tree
 
 The lane bands run north to south, lane 0 at the north edge, each 1/LANES of the core height. The stores and the banks are flush with the north and south edges with even gaps between them, and the staging banks have even gaps that include the two at the edges.
@@ -79,13 +79,13 @@ The lane bands run north to south, lane 0 at the north edge, each 1/LANES of the
    * - Column
      - Gap (um)
    * - triangle stores
-     - 64.26
+     - 66.69
    * - pyramid banks
-     - 33.64
+     - 35.26
    * - staging banks
-     - 26.90
+     - 27.88
 
-At five or six lanes the stores no longer fit one column. They are then placed in two columns of up to three, with a 28 um channel between the columns, because the west column's pins face into it. Lane i then sits in row floor(i x rows / LANES), in the west column for even lanes and the east column for odd ones, and the stack of every lane stays at the middle of its band.
+At five or six lanes the stores no longer fit one column. They are then placed in two columns of up to three, with a 28 um channel between the columns, because the west column's pins face into it. Lane i then sits in row floor(i x rows / LANES), in the west column for even lanes and the east column for odd ones, and the stack of every lane stays at the middle of its band, at least 14 um from the core edge. The two store columns raise the memory widths to 164.66 um, so the core must then be at least 220.66 um wide, which at 46% and 3:2 needs about 33,600 um2 of cells, taps and memories. The floorplan script stops with an error when the core is narrower.
 
 Rules
 ~~~~~
@@ -126,7 +126,7 @@ The pin placer orders the pins within each span after a first placement of the c
 Routing layers
 --------------
 
-Signals and clocks route on M2 to M7. M8 and M9 carry only the supply grid. One third of the M7 tracks is kept free for the buses that pass over the block, as routing obstructions in eight vertical stripes of equal width spread evenly across the die. At three lanes the stripes hold 952 of the 2,835 M7 tracks (33.6%), at a pitch of 22.68 um.
+Signals and clocks route on M2 to M7. M8 and M9 carry only the supply grid. One third of the M7 tracks is kept free for the buses that pass over the block, as routing obstructions in eight vertical stripes of equal width spread evenly across the die. At three lanes the stripes hold 968 of the 2,886 M7 tracks (33.5%), at a pitch of 23.09 um.
 
 Power grid
 ----------
@@ -192,14 +192,14 @@ Clocks and clock tree
 
 The clock mux u_clock_mux (an INVx2 and an AO22x2) selects scan_clk while test_mode is high, and its output is the root of the one tree. Clock gates are ICGx1 cells behind dmb_clock_gate, with SE tied to scan_en. rst_n clears the two flops of u_reset_sync asynchronously and is released through them. Every other register uses the synchronized reset synchronously, and test_mode holds the synchronized reset inactive.
 
-The tree is built after placement from BUFx12 cells in LVT, with the M5 wire resistance and capacitance (19 ohm/um) in place of the platform's 51 ohm/um estimate. The memory clock pins (25 fF each, 28 at four lanes) are taken off their nets before the tree is built, because the tree builder would otherwise give them a tree of their own that clocks them well before the flops. Once the tree exists, each pin gets a BUFx4 leaf of its own, driven from the parent net of the register leaf nearest to the pin, so that it sits at the depth of the flops.
+The tree is built after placement from BUFx12 cells in LVT, with the M5 wire resistance and capacitance (19 ohm/um) in place of the platform's 51 ohm/um estimate. The memory clock pins (25 fF each, 28 at four lanes) are taken off their nets before the tree is built, because the tree builder would otherwise give them a tree of their own that clocks them well before the flops. Once the tree exists, each pin gets a BUFx12 leaf of its own, driven from the parent net of the register leaf nearest to the pin, so that it sits at the depth of the flops.
 
 The port budgets count from the mean clock arrival at the registers, which exists only after the tree. The flow therefore reads the constraints again after the tree with ``clock_tree_built`` set, then repairs timing and legalizes. Hold is repaired at the slow and fast corners with a 10 ps margin.
 
 Scan
 ----
 
-Before the floorplan, every DFFHQN flop is replaced by the SDFH scan flop of the same drive strength, so that placement and timing see the scan mux and the scan flop area (12,593 flops at three lanes, 918 um2 more than without scan). SE is on scan_en. SI is looped back from the flop's own QN until the chains are stitched, so that every QN already carries its one scan load and no tie cells are added. The two flops of u_reset_sync have an asynchronous clear and no scan twin, and they stay as they are. The flow maps no flop to DFFHQx4, which has no scan twin.
+Before the floorplan, every DFFHQN flop is replaced by the SDFH scan flop of the same drive strength, so that placement and timing see the scan mux and the scan flop area (14,123 flops at three lanes, 1,030 um2 more than without scan). SE is on scan_en. SI is looped back from the flop's own QN until the chains are stitched, so that every QN already carries its one scan load and no tie cells are added. The two flops of u_reset_sync have an asynchronous clear and no scan twin, and they stay as they are. The flow maps no flop to DFFHQx4, which has no scan twin.
 
 The 16 chains (scan_in and scan_out) are stitched by placement in a later step. Until then scan_out is tied low in the RTL. The ASAP7 scan flop has only QN, so every chain inverts.
 

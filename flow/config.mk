@@ -1,0 +1,74 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = taveta_dmb
+export DESIGN_NICKNAME = taveta_dmb
+export PLATFORM = asap7
+
+# memories
+MEMORIES = fakeram7_64x256 fakeregfile_64x64 fakeram_256x64 fakeregfile_128x64
+MEMORY_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export VERILOG_FILES ?= $(wildcard $(PROJECT_DIR)/rtl/*.v)
+export SDC_FILE = $(PROJECT_DIR)/constraints/taveta_dmb_flow.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export ABC_AREA = 1
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_MEMORY_MAX_BITS = 65536
+
+# every corner that repair sees
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# floorplan
+export TARGET_UTILIZATION = 46
+export UTILIZATION_TOLERANCE = 2
+export TARGET_ASPECT = 1.5
+export MIN_CHANNEL = 14
+export BANK_CHANNEL = 20
+# a third of the M7 tracks, rounded up to whole tracks in each stripe
+export M7_RESERVED_SHARE = 0.3334
+export M7_RESERVED_STRIPES = 8
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/kept.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+# rows stop 2.16 um above and below a memory, the vertical grid step of the
+# memories, so that no row is left in the sliver between a memory and the core edge
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SPARE_SHARE = 0.02
+export KEPT_REGISTERS = u_lane_gen*.u_lane.*box_width* u_lane_gen*.u_lane.*box_height*
+
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# reports
+export SKIP_REPORT_METRICS = 1

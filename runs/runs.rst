@@ -1,0 +1,63 @@
+Runs
+====
+
+Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 32 ps of setup uncertainty, on ideal clocks and placement parasitics (the flow's timing check, ``make timing``). Hold at placement is before the clock tree and before hold repair. Figures that rest on the memories are estimates, because the memories have only a typical Liberty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold, slow and fast (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - 0bcb00a (4 lanes)
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 88,291 synthesized
+     - 24,878 with memories
+     - r01_trial_synthesis
+   * - 2
+     - 0bcb00a (4 lanes)
+     - placement
+     - -102
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+     - r02_placement
+   * - 3
+     - 328adba before the product change (3 lanes)
+     - placement
+     - -1.3
+     - -1.3
+     - 13.0 and -15.0
+     - not routed
+     - not routed
+     - 69,367 synthesized
+     - 20,776 with memories
+     - r02_placement
+   * - 4
+     - 3a8febb (3 lanes)
+     - placement
+     - +99.7
+     - 0
+     - 12.6 and -15.0
+     - not routed
+     - not routed
+     - 74,231 synthesized, 77,074 placed and 8,131 taps
+     - 23,414 placed, 47% of the core
+     - r02_placement

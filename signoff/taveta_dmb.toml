@@ -1,0 +1,51 @@
+include = "signoff/taveta_dmb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/taveta_dmb/base/1_synth.v"
+odb = "build/flow/results/asap7/taveta_dmb/base/6_final.odb"
+gds = "build/flow/results/asap7/taveta_dmb/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/taveta_dmb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/taveta_dmb_shift.sdc"]
+
+# rst_n is the only input that the specification calls asynchronous
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "outside reset pin, released through the two-stage synchronizer dmb_reset_sync"
+
+# assumed neighbour on every port, as the integration notes give it
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# scan shift: every port half a scan_clk period each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
