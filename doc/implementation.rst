@@ -11,7 +11,7 @@ Outline
 
 The core is a 3:2 rectangle with its long edges west and east (height 1.5 times width). Its area is set for 46% utilization, counting the standard cells after the scan swap, the tap and end cap cells, and the memories. The width is a whole number of ten-site steps (0.54 um), so that 1.5 times the width is a whole number of rows. The die adds 1.08 um on the west and east sides and 1.62 um on the south and north sides, which keeps the die at 3:2 as well.
 
-.. list-table:: Sizing at three lanes, the RTL's present LANES
+.. list-table:: Sizing at three lanes
    :header-rows: 1
 
    * - Quantity
@@ -192,7 +192,7 @@ Clocks and clock tree
 
 The clock mux u_clock_mux (an INVx2 and an AO22x2) selects scan_clk while test_mode is high, and its output is the root of the one tree. Clock gates are ICGx1 cells behind dmb_clock_gate, with SE tied to scan_en. rst_n clears the two flops of u_reset_sync asynchronously and is released through them. Every other register uses the synchronized reset synchronously, and test_mode holds the synchronized reset inactive.
 
-The tree is built after placement from BUFx12 cells in LVT, with the M5 wire resistance and capacitance (19 ohm/um) in place of the platform's 51 ohm/um estimate. The memory clock pins (25 fF each, 28 at four lanes) are taken off their nets before the tree is built, because the tree builder would otherwise give them a tree of their own that clocks them well before the flops. Once the tree exists, each pin gets a BUFx12 leaf of its own, driven from the parent net of the register leaf nearest to the pin, so that it sits at the depth of the flops.
+The tree is built after placement from BUFx12 cells in LVT, with the M5 wire resistance and capacitance (19 ohm/um) in place of the platform's 51 ohm/um estimate. The memory clock pins (25 fF each, 25 pins at three lanes) are taken off their nets before the tree is built, because the tree builder would otherwise give them a tree of their own that clocks them well before the flops. Once the tree exists, each pin gets a BUFx12 leaf of its own, driven from the parent net of a register leaf, so that it sits at the depth of the flops. The parent is the one whose driver is nearest to the pin, and the new leaf is placed beside that driver, so that the strong leaf and not the parent drives the wire to the memory.
 
 The port budgets count from the mean clock arrival at the registers, which exists only after the tree. The flow therefore reads the constraints again after the tree with ``clock_tree_built`` set, then repairs timing and legalizes. Hold is repaired at the slow and fast corners with a 10 ps margin.
 
@@ -342,3 +342,38 @@ The flow runs OpenROAD-flow-scripts with the settings in ``flow/config.mk``, und
 The floorplan check passes when the utilization of the placed database is within 2 points of 46%, the core and die are 3:2, every memory is fixed inside the core on the site and row grid, apart from the others and with its pins on the expected side, every gap next to a memory holds no row, is at least 14 um wide or is blocked, every channel mouth in a column has its soft blockage, every signal pin is on its edge on a fitting layer up to M7, no signal wire is above M7, at least a third of the M7 tracks lie in evenly spread stripes that no supply metal enters, and the kept registers exist in every lane. The constraints check reads each of the three constraint files on the placed database and passes when no constraint names a missing object, no endpoint is unconstrained, every register has a clock and every supply pin is connected to a whole grid. OpenSTA passes no clock through a clock gate whose SE is held high, so for the endpoint count of the shift mode scan_en is left free and timed from scan_clk. The supplies are checked once, with the implementation constraints.
 
 The CI run leaves out the placer's routability passes (GPL_ROUTABILITY_DRIVEN 0), which take most of its global placement time and change nothing that the checks read. It works in a folder of its own, so that it never replaces the databases of a full run.
+
+Status
+------
+
+The flow has been run through the clock tree on the RTL at three lanes. Routing, the final stage, the drop analysis and the sign-off decks have not been run yet, and the scan chains are not stitched. The slack after placement uses placement parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - synthesis
+     - 74,231 cells, 21,480 um2, of which 12,112 um2 memories
+   * - utilization after placement
+     - 46.9%
+   * - SLVT share of the standard cells after placement
+     - 5.5%
+   * - worst setup slack at the slow corner after placement
+     - +99.7 ps, no failing endpoint
+   * - worst hold slack at the fast corner after placement
+     - -15.0 ps, repaired after the tree
+   * - congestion estimate of the global placer
+     - 1.33
+   * - mean clock arrival after the tree, slow and fast corners
+     - 451 ps and 301 ps
+   * - hold buffers after the tree
+     - 7,779, mostly at memory inputs
+   * - worst setup slack at the slow corner after the tree
+     - -25.2 ps, from out_ready to the enable of the output port's clock gates
+   * - run time to the end of placement, and of the tree
+     - 18.7 min and 5.3 min more, on 8 threads
+   * - run time of flow-ci, checks included
+     - 14 min
+
+The miss after the tree comes from the clock gates in dmb_output_port. The out_ready budget counts from the mean register arrival (518 ps on that path), while the gates' clock pins arrive at 274 ps, early in the tree, so the gating check loses about 240 ps of the 501 ps on-block time.

@@ -94,8 +94,10 @@ flow-ci:
 	$(MAKE) -f $(FLOW_DIR)/Makefile WORK_HOME=$(CI_HOME) \
 	  check-constraints check-floorplan check-constraints-bad check-floorplan-bad
 
-# slack at both corners on a placed database, with placement parasitics
+# slack at both corners after detailed placement, with placement parasitics
+TIMING_ODB ?= $(RESULTS)/3_place.odb
+
 .PHONY: timing
 timing:
 	mkdir -p $(CHECKS)
-	CHECK_ODB=$(CHECK_ODB) $(call ORFS_RUN,$(FLOW_DIR)/timing.tcl) | tee $(CHECKS)/timing.log
+	CHECK_ODB=$(TIMING_ODB) $(call ORFS_RUN,$(FLOW_DIR)/timing.tcl) | tee $(CHECKS)/timing.log

@@ -1,7 +1,5 @@
 set block [ord::get_db_block]
 
-# each memory clock pin gets a leaf buffer of its own, driven from the parent of
-# the nearest register leaf of its original net, so it sits at the same depth
 proc clock_buffer_output {inst} {
   set master [$inst getMaster]
   if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
@@ -17,13 +15,11 @@ proc clock_buffer_output {inst} {
 
 proc register_leaves {net} {
   set leaves {}
-  set below 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set out [clock_buffer_output $inst]
     if {$out ne "NULL"} {
-      set below 1
       set found [register_leaves $out]
       if {[llength $found]} {
         lappend leaves {*}$found
@@ -35,8 +31,10 @@ proc register_leaves {net} {
   return $leaves
 }
 
-# the leaf is the tree's own buffer, whose delay into a memory clock pin is
-# close to that of a register leaf into its flops
+# each memory clock pin gets a leaf buffer of its own, driven by the parent of
+# a register leaf of its original net, so it sits at the depth of the flops;
+# the parent is the one whose driver is nearest the pin, and the new leaf sits
+# beside that driver, so that the strong leaf and not the parent drives the wire
 set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set added 0
 foreach entry $::memory_clock_pins {
@@ -44,14 +42,20 @@ foreach entry $::memory_clock_pins {
   set root [$block findNet $net_name]
   lassign [$iterm getAvgXY] found x y
   set parent $root
+  set origin [lrange [[lindex [$root getITerms] 0] getAvgXY] 1 2]
   set best ""
   foreach leaf [register_leaves $root] {
-    lassign $leaf buffer input
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set parent $input
+    set input [lindex $leaf 1]
+    foreach driver [$input getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set parent $input
+          set origin [list $dx $dy]
+        }
+      }
     }
   }
 
@@ -61,7 +65,7 @@ foreach entry $::memory_clock_pins {
   [$leaf findITerm A] connect $parent
   [$leaf findITerm Y] connect $output
   $iterm connect $output
-  $leaf setLocation $x $y
+  $leaf setLocation {*}$origin
   $leaf setPlacementStatus PLACED
   incr added
 }

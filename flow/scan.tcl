@@ -1,7 +1,5 @@
-# scan flops in place of plain flops, so that placement and timing see their
-# area and the mux on D; the two synchronizer flops have an asynchronous clear
-# and no scan twin, so they stay as they are
-
+# the two synchronizer flops have an asynchronous clear and no scan twin, so
+# only DFFHQN flops are swapped
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -29,7 +27,7 @@ foreach inst $plain {
     dict set nets QN [odb::dbNet_create $block "${name}_qn"]
   }
 
-  set held [$inst isDoNotTouch]
+  set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $master $name]
@@ -41,7 +39,7 @@ foreach inst $plain {
   # SI is looped back from QN until the chains are stitched, so each flop
   # already carries its one scan load and no tie cells are needed
   [$scan findITerm SI] connect [dict get $nets QN]
-  $scan setDoNotTouch $held
+  $scan setDoNotTouch $kept
 }
 
 set left 0

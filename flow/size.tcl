@@ -19,6 +19,7 @@ eliminate_dead_logic
 # the core is sized for the target utilization with scan flops, taps and
 # macros counted, so the swap comes first
 source [file join [file dirname [info script]] scan.tcl]
+
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -57,6 +58,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set taps [expr {$rows * ($width / 50.0 + 2)}]
 }
 
+# die margin of 20 sites beside the core and 1.5 times that above and below,
+# so the die is 3:2 as well
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {$margin_x * $aspect}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \

@@ -61,3 +61,14 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 74,231 synthesized, 77,074 placed and 8,131 taps
      - 23,414 placed, 47% of the core
      - r02_placement
+   * - 5
+     - 3a8febb (3 lanes)
+     - clock tree
+     - -25.2
+     - not kept
+     - repaired, 7,779 hold buffers
+     - not routed
+     - not routed
+     - 77,074 placed before the tree
+     - 49.5% of the core after the tree
+     - r03_clock_tree
