@@ -71,10 +71,10 @@ OWN = build/scripts
 PENDING = signoff/pending
 OPENROAD = timeout 1800 openroad -exit -no_splash -threads 2
 
-.PHONY: own-checks clock-report check-final xprop scan-shift late-paths
-.PHONY: own-checks-bad clock-report-bad check-final-bad check-final-m7-bad xprop-bad scan-shift-bad
-own-checks: clock-report check-final xprop scan-shift
-own-checks-bad: clock-report-bad check-final-bad check-final-m7-bad xprop-bad scan-shift-bad
+.PHONY: own-checks clock-report check-final hold-buffers xprop scan-shift late-paths
+.PHONY: own-checks-bad clock-report-bad check-final-bad check-final-m7-bad hold-buffers-bad xprop-bad scan-shift-bad
+own-checks: clock-report check-final hold-buffers xprop scan-shift
+own-checks-bad: clock-report-bad check-final-bad check-final-m7-bad hold-buffers-bad xprop-bad scan-shift-bad
 
 # clock skew and insertion, one session and one Liberty corner at a time
 # the skew bars scale with the tree's insertion delay at each corner
@@ -105,6 +105,24 @@ clock-report-bad:
 	  echo "report_clock passed a memory clock pin without a clock"; exit 1; fi
 	grep '^FAIL unclocked' $(OWN)/clock/bad.log
 	echo "report_clock failed on the cut memory clock pin, as it must"
+
+# hold buffers of the final database by the pin that they finally delay
+HOLD_BUFFER_LIMIT = 4000
+
+hold-buffers:
+	mkdir -p $(OWN)/hold
+	HOLD_ODB=$(FINAL_ODB) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(OPENROAD) flow/hold_buffers.tcl \
+	  > $(OWN)/hold/hold.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^(hold|PASS|MISS|FAIL)' $(OWN)/hold/hold.log || true; \
+	$(PYTHON) flow/pending.py $(PENDING) hold-buffers $$status $(OWN)/hold/hold.log
+
+# a bar of one buffer must fail on the same database
+hold-buffers-bad:
+	mkdir -p $(OWN)/hold
+	if HOLD_ODB=$(FINAL_ODB) HOLD_BUFFER_LIMIT=1 $(OPENROAD) flow/hold_buffers.tcl > $(OWN)/hold/bad.log 2>&1; then \
+	  echo "hold_buffers passed a bar of one buffer"; exit 1; fi
+	grep '^MISS hold-buffers' $(OWN)/hold/bad.log
+	echo "hold_buffers failed on a bar of one buffer, as it must"
 
 # setup slack at SS of the paths that the two late changes lengthen
 late-paths:
@@ -422,3 +440,7 @@ eco2-trial:
 	  echo "$$netlist"; \
 	  TRIAL_NETLIST=$$netlist timeout 900 sta -exit -no_splash $(ECO2)/trial_timing.tcl 2>&1 | grep ' to '; \
 	done
+
+# the late changes as ECOs on the frozen routed database of the base
+# (make eco1, make eco2, make eco-count, make eco-count-bad)
+include flow/eco.mk

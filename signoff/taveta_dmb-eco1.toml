@@ -2,10 +2,10 @@ include = "signoff/taveta_dmb.limits.toml"
 design = "eco/eco1/design.json"
 patience = 4
 
-# the revision's netlist and the database that its ECO script writes from the frozen base;
-# the [frozen] table waits for that base database
+# the revision's synthesized netlist and the database that make eco1 writes
+# from the frozen base
 [files]
-synth = "build/flow/results/asap7/taveta_dmb/eco1/1_2_yosys.v"
+synth = "build/flow/results/asap7/taveta_dmb/eco1_synth/1_2_yosys.v"
 odb = "build/flow/results/asap7/taveta_dmb/eco1/6_final.odb"
 gds = "build/flow/results/asap7/taveta_dmb/eco1/6_final.gds"
 
