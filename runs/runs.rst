@@ -96,12 +96,12 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - r05_closure
    * - 7b
      - d12926e (3 lanes, frozen)
-     - detailed route
-     - +1.6 (global route parasitics, SS)
+     - sign-off of the stock final database; ECO round stopped in its route
+     - +47.2 (sign-off, SS)
      - 0
-     - +8.3 and +5.0 (global route), 5,342 hold buffers
+     - +3.0 and -6.1 (sign-off, SS and FF, 44 endpoints), 5,342 hold buffers
      - 0
-     - 0 router violations; DRC and LVS not run
-     - 95,533 at global route
-     - not kept
+     - 0 router violations, DRC and LVS pass
+     - 73,651 synthesized, 87,384 with signal pins in the final database
+     - 12,285 um2 of cells
      - r05_closure

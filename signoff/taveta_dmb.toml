@@ -2,10 +2,15 @@ include = "signoff/taveta_dmb.limits.toml"
 design = "design.json"
 patience = 4
 
+# the final database is the ECO round's (base_eco); -D final=base signs off the
+# stock final stage before that round
+[vars]
+final = "base_eco"
+
 [files]
 synth = "build/flow/results/asap7/taveta_dmb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb"
-gds = "build/flow/results/asap7/taveta_dmb/base_eco/6_final.gds"
+odb = "build/flow/results/asap7/taveta_dmb/$final/6_final.odb"
+gds = "build/flow/results/asap7/taveta_dmb/$final/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
