@@ -483,37 +483,32 @@ Scan shift
 Results so far
 ~~~~~~~~~~~~~~
 
-The final database does not exist yet. The checks were run on the clock tree database of run 5, on that database written out as a netlist, and on the synthesized netlist, as stand-ins. The clock figures use placement parasitics and rest on the typical memory views, so they are estimates.
+The own checks last ran on the stock final database of run 7b, with its extracted SPEF, its netlist and its scan chain file (``make -k own-checks FINAL_VARIANT=base``). The memory figures rest on the typical memory views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Input
      - Result
    * - clock-report, SS
-     - clock tree database
-     - skew 156.9 ps (flops 119.5, memories 148.0), insertion 460.6 ps, over the 150 ps bar
+     - skew 74.3 ps (flops 50.2, memories 69.6), insertion 497.0 ps, within the 100 ps bar
    * - clock-report, TT
-     - clock tree database
-     - skew 132.0 ps, insertion 362.0 ps
+     - skew 54.1 ps, insertion 370.8 ps, within 80 ps
    * - clock-report, FF
-     - clock tree database
-     - skew 119.1 ps, insertion 307.2 ps
+     - skew 45.8 ps, insertion 300.1 ps, within 65 ps
    * - check-final
-     - clock tree database
-     - SLVT 5.4% of 90,804 cells (4.1% of the area), 968 of 2,886 M7 tracks (33.5%), die 1.5000, utilization 49.5%
+     - SLVT 8.1% of 87,384 cells (6.4% of the area), 968 of 2,886 M7 tracks reserved (33.5%) with none of 3,764 routed M7 signal shapes in them, height over width 1.5000
+   * - hold-buffers
+     - 5,342 (scan links 1,220, memory inputs 732, other 3,390), over the 4,000 bar
    * - xprop
-     - RTL, synthesized netlist, clock tree netlist
-     - no unknown control output in 64 cycles
+     - no unknown control output in 64 cycles, RTL and final netlist
    * - scan-shift
-     - clock tree netlist
-     - no chain traced, since the chains are not stitched yet
+     - all 16 chains shift a random pattern
 
 Status
 ------
 
-Run 6 took the frozen RTL (commit d12926e) to a routed database and a GDS, and the full sign-off ran on them. It misses hold by up to 4.7 ps on scan shift paths and the slew limit on the out_ready load-enable tree, both left for an ECO round on the routed database. Its databases were lost with its machine. Run 7b rebuilt the frozen RTL with the balanced tree, the scan order by clock leaf and the memory clock advance, and routed it with 0 violations. Its final stage, ECO round and sign-off have not run yet (Taveta-DMB runs, run 7).
+Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan order by clock leaf and the memory clock advance to a routed database with 0 router violations. Sign-off of its stock final database passes 27 checks and leaves hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins at SS) open. The ECO round repairs both, but its detailed route reroutes the whole die and did not finish, so the route of the changed nets alone comes next (Taveta-DMB runs, run 7).
 
 .. list-table::
    :header-rows: 1
@@ -523,26 +518,24 @@ Run 6 took the frozen RTL (commit d12926e) to a routed database and a GDS, and t
    * - synthesis
      - 73,669 cells, 21,451 um2, of which 12,112 um2 memories
    * - scan
-     - 14,162 scan flops in 16 chains of 885 or 886, u_reset_sync plain and in no chain
+     - 14,162 scan flops in 16 chains of 885 or 886, ordered by clock leaf after the tree (9,018 links changed)
    * - worst setup slack at the slow corner after placement
-     - +24.1 ps with ideal clocks
+     - +25.5 ps with ideal clocks
+   * - clock tree
+     - skew 64.0 ps in the flow's SS view with placement parasitics, memories 40 ps ahead by design, 893 balancing delay cells
    * - hold buffers
-     - 11,029 after the tree (repair stopped 39.9 ps short at the triangle store inputs), 1,454 more at global route, where hold met the 10 ps margin
+     - 5,097 after the tree, 5,342 after global route (scan links 1,220, memory inputs 732, other 3,390)
    * - global route
-     - overflow 0, 20.0% of the capacity, +0.7 ps setup slack at the slow corner
+     - overflow 0, 918,672 um, +1.6 ps setup and +5.0 ps hold (FF) on global route parasitics
    * - detailed route
-     - 0 violations after 20,175 in the first iteration, 680,026 um of wire
+     - 0 violations after 20,519 in the first iteration
    * - sign-off slack
-     - setup +27.6 ps at SS, hold -4.7 ps at FF on 9 scan shift endpoints
+     - setup +47.2 ps at SS, hold -6.1 ps at FF on 44 endpoints
    * - sign-off slew
-     - 74 pins over 320 ps at SS on the out_ready load-enable tree
+     - 44 pins over 320 ps at SS, worst 390.7 ps
    * - IR drop and power
-     - 2.52% of the supply, 137.7 mW in the workload
-   * - clock skew over flops and memory clock pins, extracted parasitics
-     - 211.3, 155.3 and 132.4 ps at SS, TT and FF, insertion 398, 301 and 248 ps
-   * - SLVT share after routing
-     - 7.3% of the cells
+     - 2.52% of the supply, 139.1 mW in the workload
    * - run times on 8 threads
-     - floorplan 1.6 min, global placement 11.9 min, tree 7.2 min, global route with repair 26.2 min, detailed route 2 h 42 min at 35.2 GB, final stage 8.5 min, full sign-off 26 min on 12 cores
+     - synthesis to placement 21.3 min, tree 11 min, global route with repair 24.8 min, detailed route 3 h 38 min at 35.3 GB, final stage 11 min, full sign-off 40.6 min on 8 jobs at 12.4 GB; the ECO round's route 2 h 17 min for two iterations before it stopped
 
-The skew comes from the memory leaves and the gated branches described under Clocks and clock tree, and the hold buffers follow from it. Many of them sit on the scan shift paths (from 286 to 1,058 buffers a chain). Balancing the tree before repair is the next change to try.
+The hold buffers that remain sit mostly on functional paths between registers of different clock leaves and from the input ports. The detailed route, which the ECO round repeats over the whole die, is the longest step, so a route of the changed nets alone is the next change to the flow.
