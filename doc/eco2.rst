@@ -96,15 +96,15 @@ The revision's RTL lies in eco/eco2 and its design file in eco/eco2/design.json,
    * - Module
      - Change
    * - dmb_node_evaluator
-     - aged_ring, updated in stage 9 from evaluated, refine_node and granted9, with output request_aged from its stage 3 bit
+     - aged_ring, updated in stage 9 from decide_busy, lost9, refine_node and granted9, with output request_aged from its stage 3 bit
    * - dmb_lane
      - request_aged passed out
    * - taveta_dmb
      - request_aged of every lane to the bank crossbar
    * - dmb_bank_crossbar
-     - refusal_count, rotation_cycle and aged_first, and the lane order of the cycle (lane_ahead) to every arbiter
+     - refusal_count, rotation_cycle and aged_first, the lane order of the cycle (lane_ahead) to every arbiter, and the grant of a lane that asks for the same bank and word as a granted lane
    * - dmb_bank_arbiter
-     - winner, the asking lane that no other asking lane is ahead of, drives the priority chain of the winning index in place of asking
+     - a request that another lane asking at the same bank is ahead of is masked before the base request decode, so the base priority chain and word compares serve the unbeaten requests
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +117,8 @@ The revision's RTL lies in eco/eco2 and its design file in eco/eco2/design.json,
    * - aged_ring
      - dmb_node_evaluator, every lane
      - 12
-     - 0
-     - aged bit of the token in stage k at bit k. Bit 9 is updated into bit 10, and bit 3 goes to the bank field beside request_valid.
+     - none
+     - aged bit of the token in stage k at bit k, held inverted in the odd bits. Bit 9 is updated into bit 10, and bit 3 goes to the bank field beside request_valid.
    * - refusal_count
      - dmb_bank_crossbar
      - 4 per lane
@@ -135,7 +135,9 @@ The revision's RTL lies in eco/eco2 and its design file in eco/eco2/design.json,
      - all ones
      - lanes at or above the rotation start, shifted up by one lane at the end of each window and refilled after the last lane
 
-That is 56 flops at three lanes, all on the ungated clock and all reset. Every register of the base design keeps its name. The changed fan-in cones are those of grant_stage1 and of the address pins of the eight pyramid banks, besides the new registers, and the lane order reaches every bank from the crossbar.
+That is 56 flops at three lanes, all on the ungated clock. aged_ring has no reset. Every context passes stage 9 before a reset's first token is taken in stage 0, and a context without a token clears its bit there, so every aged bit is clear when its context first asks after a reset, as the reset rule requires (the directed run reset_aging). Every register of the base design keeps its name. The changed fan-in cones are those of grant_stage1 and of the address pins of the eight pyramid banks, besides the new registers, and the lane order reaches every bank from the crossbar.
+
+The RTL keeps the base arbiter's request decode, priority chain and word compares, and feeds the decode with the unbeaten requests. Kit buffers (BUFx2) on the masked requests, the grants and the grant_stage1 input hold those nets through synthesis, so that the patch engine finds them in the base netlist and rewires them instead of copying the arbiters. Against the netlist of run 7b's stock final database, flow/eco_diff.py gives 164 gates and 56 flops added and 30 gates removed, 250 cells against the limit of 300, and the patched netlist equals the revision on all 16,893 endpoints in simulation and by the yosys-abc equivalence check. Before the restructure the same engine gave 548 cells. The patch has not yet been applied to a routed database, and hold buffers on the new flops' scan links will count towards the limit there.
 
 The new logic was mapped piece by piece with the flow's Liberty and cell exclusions: 9 cells for the winner of each bank, 115 cells for the lane counts, rotation and lane order with their 20 flops, and 31 cells for the aged bits of each lane. That is about 280 cells at three lanes, near the 300-cell limit of a late change. A full synthesis of the revision gives 75,787 cells against 73,669 for the base with the same settings, and a synthesis of the bank crossbar alone gives 208 cells for each arbiter against 160, because ABC maps the whole arbiter again. The ECO script must therefore insert the winner at the selects of the existing priority chain and must not copy whole cones. Hold buffers on the scan links of the new flops count towards the limit and are not in this estimate.
 

@@ -13,37 +13,61 @@ module dmb_bank_arbiter #(
   output [7:0]             memory_index
 );
 
-  reg [LANES-1:0] asking;
-  reg [LANES-1:0] winner;
-  reg [LANES-1:0] merged;
-  reg             found;
-  reg [7:0]       winner_index;
+  reg  [LANES-1:0] unbeaten;
+  wire [LANES-1:0] contending;
+  reg  [LANES-1:0] asking;
+  reg  [LANES-1:0] merged;
+  reg              found;
+  reg  [7:0]       winner_index;
 
-  // the lane order is the same at every bank, so it arrives decoded, and a
-  // lane wins when no other asking lane is ahead of it. the one-hot winner
-  // drives the chain that fixed priority used, so the change stays at the
-  // chain's selects
-  always @* begin : priority_select
+  // unbeaten requests
+  // only a lane asking at the same bank can be ahead of a request, so the
+  // test compares the two banks and not BANK and is shared by all arbiters
+  always @* begin : lane_select
     integer lane;
     integer other;
     for (lane = 0; lane < LANES; lane = lane + 1) begin
-      asking[lane] = request_valid[lane] & (request_word[11*lane +: 3] == BANK);
-    end
-    found = 1'b0;
-    winner_index = 8'd0;
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-      winner[lane] = asking[lane];
+      unbeaten[lane] = 1'b1;
       for (other = 0; other < LANES; other = other + 1) begin
         if (other != lane)
-          winner[lane] = winner[lane] & ~(asking[other] & lane_ahead[LANES*other + lane]);
+          unbeaten[lane] = unbeaten[lane] & ~(request_valid[other] & lane_ahead[LANES*other + lane] &
+            (request_word[11*other +: 3] == request_word[11*lane +: 3]));
       end
-      if (winner[lane] & ~found)
-        winner_index = request_word[11*lane + 3 +: 8];
-      found = found | winner[lane];
     end
   end
 
-  // every lane asking for the winner's word shares its read
+  // the base arbiter below sees only the unbeaten requests, so that the ECO
+  // rewires its request decode and keeps its priority chain and word compares.
+  // the last lane comes last in the chain and needs no mask. kit buffers keep
+  // the masked requests through synthesis
+  genvar buffered;
+
+  generate
+    for (buffered = 0; buffered < LANES - 1; buffered = buffered + 1) begin : u_contend_gen
+      BUFx2_ASAP7_75t_L u_contend_buffer (
+        .A (request_valid[buffered] & unbeaten[buffered]),
+        .Y (contending[buffered])
+      );
+    end
+  endgenerate
+
+  assign contending[LANES-1] = request_valid[LANES-1];
+
+  // fixed priority among unbeaten requests
+  always @* begin : priority_select
+    integer lane;
+    found = 1'b0;
+    winner_index = 8'd0;
+    for (lane = 0; lane < LANES; lane = lane + 1) begin
+      asking[lane] = contending[lane] & (request_word[11*lane +: 3] == BANK);
+      if (asking[lane] & ~found)
+        winner_index = request_word[11*lane + 3 +: 8];
+      found = found | asking[lane];
+    end
+  end
+
+  // the winner's grant, and the last lane's share of its word
+  // the crossbar grants the other lanes that share a word
   always @* begin : merge
     integer lane;
     for (lane = 0; lane < LANES; lane = lane + 1) begin
@@ -51,7 +75,16 @@ module dmb_bank_arbiter #(
     end
   end
 
-  assign grant         = merged & {LANES{~write_valid}};
+  // grant buffers for the ECO
+  generate
+    for (buffered = 0; buffered < LANES; buffered = buffered + 1) begin : u_grant_gen
+      BUFx2_ASAP7_75t_L u_grant_buffer (
+        .A (merged[buffered] & ~write_valid),
+        .Y (grant[buffered])
+      );
+    end
+  endgenerate
+
   assign read_valid    = found & ~write_valid;
   assign memory_enable = found | write_valid;
   assign memory_index  = write_valid ? write_index : winner_index;

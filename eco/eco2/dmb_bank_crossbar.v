@@ -26,6 +26,7 @@ module dmb_bank_crossbar #(
   wire [7:0]         read_valid;
   wire [64*8-1:0]    bank_data;
 
+  reg  [LANES-1:0]       won_grant;
   reg  [LANES-1:0]       lane_grant;
   reg  [4*LANES-1:0]     refusal_count;
   reg  [4:0]             rotation_cycle;
@@ -61,11 +62,56 @@ module dmb_bank_crossbar #(
     end
   end
 
+  // the arbiters' grants after reset, the D net of grant_stage1 in the base
+  // netlist once its request decode sees only the unbeaten requests. a kit
+  // buffer keeps the net through synthesis for the ECO
+  wire [LANES-1:0] won_reset = won_grant & {LANES{~reset}};
+  wire [LANES-1:0] won_next;
+  wire [LANES-1:0] grant_next;
+
+  genvar buffered;
+
+  generate
+    for (buffered = 0; buffered < LANES; buffered = buffered + 1) begin : u_won_gen
+      BUFx2_ASAP7_75t_L u_won_buffer (
+        .A (won_reset[buffered]),
+        .Y (won_next[buffered])
+      );
+    end
+  endgenerate
+
+  // equal words share the read
+  // a lane asking for the bank and index of a granted lane is granted with
+  // it. the arbiters grant the last lane its share
+  always @* begin : share_select
+    integer lane;
+    integer other;
+    for (lane = 0; lane < LANES; lane = lane + 1) begin
+      lane_grant[lane] = won_next[lane];
+      for (other = 0; other < LANES; other = other + 1) begin
+        if ((other != lane) && (lane != LANES - 1))
+          lane_grant[lane] = lane_grant[lane] | (request_valid[lane] & won_next[other] &
+            (request_word[11*other +: 11] == request_word[11*lane +: 11]));
+      end
+    end
+  end
+
+  // the lane counts read the grants through a kit buffer, which stops
+  // synthesis from rebuilding the grants inside them
+  generate
+    for (buffered = 0; buffered < LANES; buffered = buffered + 1) begin : u_next_gen
+      BUFx2_ASAP7_75t_L u_next_buffer (
+        .A (lane_grant[buffered]),
+        .Y (grant_next[buffered])
+      );
+    end
+  endgenerate
+
   // consecutive refusals, held at 8 until the lane is granted
   always @(posedge clk) begin : refusals
     integer lane;
     for (lane = 0; lane < LANES; lane = lane + 1) begin
-      if (reset | (request_valid[lane] & lane_grant[lane]))
+      if (reset | grant_next[lane])
         refusal_count[4*lane +: 4] <= 4'd0;
       else if (request_valid[lane] & ~refusal_count[4*lane + 3])
         refusal_count[4*lane +: 4] <= refusal_count[4*lane +: 4] + 4'd1;
@@ -181,22 +227,21 @@ module dmb_bank_crossbar #(
   // grants travel beside the read
   always @* begin : grant_merge
     integer index;
-    lane_grant = {LANES{1'b0}};
+    won_grant = {LANES{1'b0}};
     for (index = 0; index < 8; index = index + 1) begin
-      lane_grant = lane_grant | bank_grant[LANES*index +: LANES];
+      won_grant = won_grant | bank_grant[LANES*index +: LANES];
     end
   end
 
   always @(posedge clk) begin
     if (reset) begin
-      grant_stage1 <= {LANES{1'b0}};
       grant_stage2 <= {LANES{1'b0}};
       read_stage1  <= 8'd0;
     end else begin
-      grant_stage1 <= lane_grant;
       grant_stage2 <= grant_stage1;
       read_stage1  <= read_valid;
     end
+    grant_stage1 <= grant_next;
   end
 
   always @(posedge clk) begin : bank_pipe

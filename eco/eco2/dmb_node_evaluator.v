@@ -231,18 +231,20 @@ module dmb_node_evaluator (
   // aged bit of every context, bit k for the token in stage k
   // an evaluated pass leaves it set only for a node that must be refined and
   // was refused, and a pass that lost the store port made no request and keeps it
+  // odd bits hold the bit inverted, so that each flop loads the inverted
+  // output of the one before it and the ring maps to flops alone
+  // the ring has no reset. a context without a token clears its bit in stage
+  // 9, and every context passes stage 9 before its first token is taken in
+  // stage 0, because no token is taken in the first three cycles after a reset
   reg [11:0] aged_ring;
 
-  wire aged_next = evaluated ? (refine_node & !granted9) : aged_ring[9];
+  wire aged_next = decide_busy & (lost9 ? !aged_ring[9] : refine_node & !granted9);
 
   always @(posedge clk) begin
-    if (reset)
-      aged_ring <= 12'd0;
-    else
-      aged_ring <= {aged_ring[10], aged_next, aged_ring[8:0], aged_ring[11]};
+    aged_ring <= {~aged_ring[10], aged_next, ~aged_ring[8:0], ~aged_ring[11]};
   end
 
-  assign request_aged = aged_ring[3];
+  assign request_aged = !aged_ring[3];
 
   // stage 10 emit and outcome
   always @(posedge stage_clock[10]) begin

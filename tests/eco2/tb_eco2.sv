@@ -372,6 +372,9 @@ module tb_eco2;
     require("reset_aged", reset_aged);
     require("won", won_count);
     if (failures == 0) $display("ECO2 PASS");
+    // sign-off reads only the last line, so the verdict is repeated there
+    if (failures != 0) $display("BENCH FAIL eco2: %0d checks failed", failures);
+    else if (tb.finished && !tb.failed) $display("BENCH PASS");
   end
 
 endmodule
