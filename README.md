@@ -52,6 +52,8 @@ Figures that rest on the SRAM macros are estimates, because the macros have only
 | signoff/ | the sign-off configuration, the locked limits and the pending list (signoff/pending) |
 | doc/ | the specification, interface, implementation, verification and design review pages |
 | runs/ | the table of runs and a record of each run that decided something |
+| eco/ | the changed RTL modules and design file of each late change (eco/eco1, eco/eco2), which replace their base files in a copy |
+| views/ | the hand-off views that integration reads (LEF, Liberty at SS, TT and FF, SDC for each mode), written by make handoff and make views |
 
 ## Tools
 
