@@ -135,9 +135,9 @@ The revision's RTL lies in eco/eco2 and its design file in eco/eco2/design.json,
      - all ones
      - lanes at or above the rotation start, shifted up by one lane at the end of each window and refilled after the last lane
 
-That is 56 flops at three lanes, all on the ungated clock. aged_ring has no reset. Every context passes stage 9 before a reset's first token is taken in stage 0, and a context without a token clears its bit there, so every aged bit is clear when its context first asks after a reset, as the reset rule requires (the directed run reset_aging). Every register of the base design keeps its name. The changed fan-in cones are those of grant_stage1 and of the address pins of the eight pyramid banks, besides the new registers, and the lane order reaches every bank from the crossbar.
+That is 56 flops at three lanes, all on the ungated clock. aged_ring has no reset. Every context passes stage 9 before a reset's first token is taken in stage 0, and a context without a token clears its bit there, so every aged bit is clear when its context first asks after a reset, as the reset rule requires. A token is taken 4 cycles after a reset at the earliest, and the ring needs 3. The directed run reset_aging drives request_aged directly and does not test this. The contention run, with three resets while requests are aged, gives the same log as the revision with the reset did. Every register of the base design keeps its name. The changed fan-in cones are those of grant_stage1 and of the address pins of the eight pyramid banks, besides the new registers, and the lane order reaches every bank from the crossbar.
 
-The RTL keeps the base arbiter's request decode, priority chain and word compares, and feeds the decode with the unbeaten requests. Kit buffers (BUFx2) on the masked requests, the grants and the grant_stage1 input hold those nets through synthesis, so that the patch engine finds them in the base netlist and rewires them instead of copying the arbiters. Against the netlist of run 7b's stock final database, flow/eco_diff.py gives 164 gates and 56 flops added and 30 gates removed, 250 cells against the limit of 300, and the patched netlist equals the revision on all 16,893 endpoints in simulation and by the yosys-abc equivalence check. Before the restructure the same engine gave 548 cells. The patch has not yet been applied to a routed database, and hold buffers on the new flops' scan links will count towards the limit there.
+The RTL keeps the base arbiter's request decode, priority chain and word compares, and feeds the decode with the unbeaten requests. Kit buffers (BUFx2) on the masked requests, the grants and the grant_stage1 input hold those nets through synthesis, so that the patch engine finds them in the base netlist and rewires them instead of copying the arbiters. Against the netlist of run 7b's stock final database, flow/eco_diff.py gives 164 gates and 56 flops added and 30 gates removed without the base DEF, 250 cells against the limit of 300, and 137 gates, 56 flops and 29 removed (222) with the DEF as make eco2 gives it, since 26 gates then take spares. The patched netlist equals the revision on all 16,893 endpoints in simulation and by the yosys-abc equivalence check. Before the restructure the same engine gave 548 cells. The mask and the shared words add about 9 gate levels from the request flops to grant_stage1 (26 against 17) and one to the bank addresses, which was not yet timed on a placed revision. The patch has not yet been applied to a routed database, and hold buffers on the new flops' scan links will count towards the limit there.
 
 The new logic was mapped piece by piece with the flow's Liberty and cell exclusions: 9 cells for the winner of each bank, 115 cells for the lane counts, rotation and lane order with their 20 flops, and 31 cells for the aged bits of each lane. That is about 280 cells at three lanes, near the 300-cell limit of a late change. A full synthesis of the revision gives 75,787 cells against 73,669 for the base with the same settings, and a synthesis of the bank crossbar alone gives 208 cells for each arbiter against 160, because ABC maps the whole arbiter again. The ECO script must therefore insert the winner at the selects of the existing priority chain and must not copy whole cones. Hold buffers on the scan links of the new flops count towards the limit and are not in this estimate.
 
