@@ -94,6 +94,16 @@ export CAP_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+# the detailed route runs alone, on 14 of the 15 cores, and reports its
+# markers after every iteration so that the first iteration's can be read
+export ROUTE_THREADS ?= 14
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_threads.tcl
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
+# the ECO round routes its changed nets against the held wiring of the
+# others, in groups by tiles of 93 um (2 columns and 3 rows over the die),
+# each in a scratch session of its own, alone on the machine
+export ECO_ROUTE_GROUP_UM ?= 93
+export ECO_ROUTE_THREADS ?= $(ROUTE_THREADS)
 
 # final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

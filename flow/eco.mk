@@ -17,7 +17,8 @@ ECO_OPENROAD = timeout 1800 openroad -exit -no_splash -threads 1
 
 # the flow's own Makefile with this one, for ORFS and ORFS_RUN
 ECO_FLOW = $(MAKE) --no-print-directory -f $(ECO_FLOW_DIR)/Makefile -f $(ECO_MK) \
-  WORK_HOME=$(ECO_WORK_HOME) NUM_CORES=$(ECO_CORES) ECO_BASE_DIR=$(ECO_FROZEN_DIR) ECO_BUDGET=$(ECO_BUDGET)
+  WORK_HOME=$(ECO_WORK_HOME) NUM_CORES=$(ECO_CORES) ECO_ROUTE_THREADS=$(ECO_CORES) \
+  ECO_BASE_DIR=$(ECO_FROZEN_DIR) ECO_BUDGET=$(ECO_BUDGET)
 
 # a revision's changed modules replace their base files
 eco_sources = $(filter-out $(addprefix $(ECO_PROJECT_DIR)/rtl/,$(notdir $(wildcard $(ECO_PROJECT_DIR)/eco/$(1)/*.v))), \

@@ -877,50 +877,17 @@ puts "eco: [dict size $changed_nets] nets changed, $unrouted wires removed"
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
-# detailed route
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# the router can stop on a pin without access point (DRT-1231), also on nets
-# that were not touched; those nets lose their wires and the route starts again
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { log_cmd detailed_route {*}$route_args } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if { $attempt == 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {match pin_name} $pins {
-    set iterm [$block findITerm $pin_name]
-    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-      error "eco: no net on $pin_name, which has no access point"
-    }
-    set wire [[$iterm getNet] getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: $pin_name has no access point, its net [[$iterm getNet] getName] is routed again"
-  }
+# The changed nets route against the fixed wiring of every other net, in
+# scratch sessions cut to boxes around them (flow/eco_route.tcl), which also
+# checks the result: changed nets routed without opens, held wires unchanged,
+# antennas and design rules around the changed nets. A plain detailed_route
+# reroutes the whole die from its first iteration on this design.
+if { ![env_var_exists_and_non_empty ECO_ROUTE_DIR] } {
+  set ::env(ECO_ROUTE_DIR) $::env(OBJECTS_DIR)/eco_route
 }
-set violations [drt::detailed_route_num_drvs]
-puts "eco: detailed route attempts $attempt, $violations violations left"
-if { $violations > 0 } {
-  error "eco: $violations routing violations left, see $::env(REPORTS_DIR)/6_0_eco_drc.rpt"
-}
-if { ![design_is_routed] } {
-  error "eco: the design has unrouted nets"
-}
+set eco_block $block
+source [file join [file dirname [info script]] eco_route.tcl]
+set block $eco_block
 
 # fill and write
 log_cmd filler_placement $::env(FILL_CELLS)

@@ -162,12 +162,26 @@ proc count_opens { net } {
   return [expr { [llength [lsort -unique $roots]] - 1 }]
 }
 
-# the nets of each violation in a router report, named as in the database
+# the nets of each violation in a router report, named as in the database;
+# an instance among the sources stands for the nets on its pins
 proc violation_sources { report } {
+  set block [ord::get_db_block]
   set sources {}
   foreach line [read_lines $report] {
     if { [regexp {^\s*srcs:(.*)$} $line match text] } {
-      lappend sources [lmap {match name} [regexp -all -inline {net:(\S+)} $text] { set name }]
+      set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $text] { set name }]
+      foreach {match name} [regexp -all -inline {inst:(\S+)} $text] {
+        set inst [$block findInst $name]
+        if { $inst eq "NULL" } {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+            lappend nets [[$iterm getNet] getName]
+          }
+        }
+      }
+      lappend sources $nets
     }
   }
   return $sources
@@ -263,8 +277,26 @@ proc check_eco_route { block work_dir } {
   if { $unrouted > 0 || $opens > 0 } {
     lappend failures "$unrouted changed nets unrouted and $opens pins open"
   }
-  if { ![design_is_routed -verbose] } {
-    lappend failures "the design has unrouted nets"
+  # nets left for the scratch sessions of later groups may lack wires here,
+  # every other net with two pins or more must have one
+  set later [dict create]
+  if { [file exists $work_dir/later.txt] } {
+    foreach name [read_lines $work_dir/later.txt] {
+      dict set later $name 1
+    }
+  }
+  set missing 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+         || [$net getITermCount] + [$net getBTermCount] < 2 || [dict exists $later [$net getName]] } {
+      continue
+    }
+    puts "eco route: net [$net getName] has no wire"
+    incr missing
+  }
+  puts "eco route: [dict size $later] nets left to later groups, $missing other nets without wire"
+  if { $missing > 0 } {
+    lappend failures "$missing nets without wire"
   }
 
   # held wires against their signatures before the route, but for those
@@ -351,6 +383,17 @@ if { [env_var_exists_and_non_empty ECO_ROUTE_SCRATCH] } {
   foreach name [read_lines $work_dir/nets.txt] {
     dict set routed $name 1
   }
+
+  # nets of later groups have no wire yet and are not routed here: they go,
+  # and their pins stand as obstructions
+  set cut_nets 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $routed [$net getName]] } {
+      odb::dbNet_destroy $net
+      incr cut_nets
+    }
+  }
+  puts "eco route: $cut_nets nets without wire left to other sessions"
 
   # The die shrinks to the box of the changed nets' pins and a margin around
   # them. The router works through its whole die at least three times, so a
@@ -628,155 +671,278 @@ if { ![env_var_equals ECO_ROUTE_CHECK 1] } {
   puts "eco route: [llength $route_names] nets to route, held wires recorded in\
     [expr { [clock seconds] - $start }] s"
 
-  set stream [open $work_dir/nets.txt w]
-  puts $stream [join $route_names \n]
+  # A new or moved cell can sit on a neighbour's pin-access shapes on M1 or
+  # V1, which the router, holding that neighbour's wire, cannot move. Held
+  # nets of the cells beside those of the changed nets, whose M1 or V1 shapes
+  # overlap such a cell, are released to the route from the start.
+  set bucket [$block micronsToDbu 2]
+  set reach [$block micronsToDbu 0.2]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for { set bx [expr { ([$box xMin] - $reach) / $bucket }] } { $bx <= ([$box xMax] + $reach) / $bucket } { incr bx } {
+      for { set by [expr { ([$box yMin] - $reach) / $bucket }] } { $by <= ([$box yMax] + $reach) / $bucket } { incr by } {
+        dict lappend cells $bx,$by $inst
+      }
+    }
+  }
+  set changed_cells [dict create]
+  foreach name $route_names {
+    foreach iterm [[$block findNet $name] getITerms] {
+      dict set changed_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  set route_set [dict create]
+  foreach name $route_names {
+    dict set route_set $name 1
+  }
+  set blocking [dict create]
+  set looked [dict create]
+  dict for {cell_name cell} $changed_cells {
+    set box [$cell getBBox]
+    set cx1 [$box xMin]
+    set cy1 [$box yMin]
+    set cx2 [$box xMax]
+    set cy2 [$box yMax]
+    set neighbours [dict create]
+    for { set bx [expr { $cx1 / $bucket }] } { $bx <= $cx2 / $bucket } { incr bx } {
+      for { set by [expr { $cy1 / $bucket }] } { $by <= $cy2 / $bucket } { incr by } {
+        if { [dict exists $cells $bx,$by] } {
+          foreach other [dict get $cells $bx,$by] {
+            dict set neighbours $other 1
+          }
+        }
+      }
+    }
+    foreach other [dict keys $neighbours] {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"
+             || [dict exists $route_set [$net getName]] || [dict exists $blocking [$net getName]] } {
+          continue
+        }
+        set key [$net getName]/$cell_name
+        if { [dict exists $looked $key] } {
+          continue
+        }
+        dict set looked $key 1
+        foreach shape [net_shapes $net] {
+          lassign $shape - kind layer sx1 sy1 sx2 sy2
+          if { $kind eq "wire" && $layer in {M1 V1}
+               && $sx1 < $cx2 && $cx1 < $sx2 && $sy1 < $cy2 && $cy1 < $sy2 } {
+            dict set blocking [$net getName] $net
+            break
+          }
+        }
+      }
+    }
+  }
+  set stream [open $work_dir/released.txt a]
+  dict for {name net} $blocking {
+    odb::dbWire_destroy [$net getWire]
+    lappend route_names $name
+    puts $stream $name
+  }
   close $stream
+  puts "eco route: [dict size $blocking] held nets with M1 or V1 shapes on the cells of changed nets\
+    released to the route, [dict size $changed_cells] cells looked at"
 
-  # A held wire can block the only access to a changed pin, or the router
-  # can miss a rule at the end of a held wire, which it sees as special. The
-  # scratch route then ends with a violation, or the check of the copied
-  # wires finds one, between the two. Such held nets lose their wires too,
-  # are listed in released.txt, and the route runs again.
-  set threads [expr { [env_var_exists_and_non_empty ECO_ROUTE_THREADS] ? $::env(ECO_ROUTE_THREADS) : 4 }]
-  set openroad [expr { [env_var_exists_and_non_empty OPENROAD_EXE] ? $::env(OPENROAD_EXE) : "openroad" }]
-  for { set attempt 1 } { [llength $route_names] > 0 } { incr attempt } {
-    log_cmd write_def $work_dir/eco.def
-    set ::env(ECO_ROUTE_SCRATCH) $work_dir
-    file delete $work_dir/wires.txt $work_dir/drc.rpt
-    puts "eco route: scratch session $attempt on $threads threads, log $work_dir/scratch.log"
-    set failed [catch { exec /usr/bin/time -f "%e s, %M kB" -o $work_dir/scratch_time.txt \
-      $openroad -no_init -no_splash -exit -threads $threads $route_script >& $work_dir/scratch.log } message]
-    unset ::env(ECO_ROUTE_SCRATCH)
-    puts "eco route: scratch session took [read_lines $work_dir/scratch_time.txt]"
-    if { $failed || ![file exists $work_dir/wires.txt] } {
-      set partners {}
-      if { [file exists $work_dir/drc.rpt] } {
-        set partners [held_partners $block $route_names [violation_sources $work_dir/drc.rpt]]
-      }
-      if { $attempt == 3 || [llength $partners] == 0 } {
-        error "eco route: the scratch route failed, see $work_dir/scratch.log: $message"
-      }
-    } else {
-      # missing block vias
-      set tech [ord::get_db_tech]
-      set wire_lines [read_lines $work_dir/wires.txt]
-      foreach line $wire_lines {
-        if { [lindex $line 0] ne "block_via" } {
-          continue
-        }
-        lassign $line - name values
-        if { [$block findVia $name] ne "NULL" } {
-          continue
-        }
-        set params [odb::dbViaParams]
-        dict for {key value} $values {
-          if { [string match *Layer $key] } {
-            set value [$tech findLayer $value]
-          }
-          $params set$key $value
-        }
-        set via [odb::dbVia_create $block $name]
-        $via setViaParams $params
-        puts "eco route: block via $name created"
-      }
-
-      # wires of the changed nets
-      set encoder [odb::dbWireEncoder]
-      set copied_lengths [dict create]
-      set net "NULL"
-      foreach line [concat $wire_lines [list end]] {
-        set values [lassign $line code]
-        if { $code in {net end block_via} && $net ne "NULL" } {
-          $encoder end
-          set net "NULL"
-        }
-        switch $code {
-          net {
-            dict set copied_lengths [lindex $values 0] [lindex $values 1]
-            set net [$block findNet [lindex $values 0]]
-            if { $net eq "NULL" || [$net getWire] ne "NULL" } {
-              error "eco route: net [lindex $values 0] is missing or has a wire already"
-            }
-            $encoder begin [odb::dbWire_create $net]
-            set junctions [dict create]
-          }
-          path {
-            lassign $values layer type
-            $encoder newPath [$tech findLayer $layer] $type
-          }
-          junction {
-            lassign $values junction type
-            $encoder newPath [dict get $junctions $junction] $type
-          }
-          point {
-            lassign $values x y junction
-            dict set junctions $junction [$encoder addPoint $x $y]
-          }
-          point_ext {
-            lassign $values x y extension junction
-            dict set junctions $junction [$encoder addPoint $x $y $extension]
-          }
-          via {
-            lassign $values name junction
-            dict set junctions $junction [$encoder addVia [$block findVia $name]]
-          }
-          tech_via {
-            lassign $values name junction
-            dict set junctions $junction [$encoder addTechVia [$tech findVia $name]]
-          }
-          rect {
-            $encoder addRect {*}$values
-          }
-          iterm {
-            lassign $values instance pin
-            $encoder addITerm [[$block findInst $instance] findITerm $pin]
-          }
-          bterm {
-            $encoder addBTerm [$block findBTerm [lindex $values 0]]
-          }
-        }
-      }
-
-      # each copied wire as long in its data as in the scratch route
-      dict for {name length} $copied_lengths {
-        if { [[[$block findNet $name] getWire] length] != $length } {
-          error "eco route: the wire of $name has another length here than in the scratch route"
-        }
-      }
-      puts "eco route: [dict size $copied_lengths] wires copied from the scratch route"
-
-      # The router keeps the design of its first check in a session, so the
-      # copied wires are checked in a session of their own.
-      log_cmd write_db $work_dir/copied.odb
-      file delete {*}[glob -nocomplain $work_dir/check_drc_*.rpt]
-      set failed [catch { exec env -u ECO_ROUTE_OUTPUT ECO_ROUTE_CHECK=1 ECO_ROUTE_INPUT=$work_dir/copied.odb \
-        $openroad -no_init -no_splash -exit -threads $threads $route_script >& $work_dir/check.log }]
-      puts "eco route: check of the copied wires [expr { $failed ? "failed" : "passed" }], log $work_dir/check.log"
-      set sources {}
-      foreach report [glob -nocomplain $work_dir/check_drc_*.rpt] {
-        lappend sources {*}[violation_sources $report]
-      }
-      set partners [held_partners $block $route_names $sources]
-      if { !$failed || $attempt == 3 || [llength $partners] == 0 } {
-        break
-      }
-      foreach name $route_names {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-      }
+  # Changed nets group by the tile of ECO_ROUTE_GROUP_UM that holds the
+  # centre of their pins' box, and each group routes in a scratch session of
+  # its own, one after the other, with the groups before it held. The
+  # router's time follows the area of its die, so changes spread over the die
+  # route in several small boxes rather than one box as large as the die.
+  # Without ECO_ROUTE_GROUP_UM all nets form one group.
+  set all_names $route_names
+  set groups [dict create]
+  if { [env_var_exists_and_non_empty ECO_ROUTE_GROUP_UM] } {
+    set pitch [$block micronsToDbu $::env(ECO_ROUTE_GROUP_UM)]
+    set die [$block getDieArea]
+    set columns [expr { ([$die dx] + $pitch - 1) / $pitch }]
+    foreach name $route_names {
+      set box [[$block findNet $name] getTermBBox]
+      set column [expr { (([$box xMin] + [$box xMax]) / 2 - [$die xMin]) / $pitch }]
+      set row [expr { (([$box yMin] + [$box yMax]) / 2 - [$die yMin]) / $pitch }]
+      dict lappend groups [expr { $row * $columns + $column }] $name
     }
-
-    set stream [open $work_dir/released.txt a]
-    foreach name $partners {
-      odb::dbWire_destroy [[$block findNet $name] getWire]
-      lappend route_names $name
-      puts $stream $name
-      puts "eco route: held net $name is in a violation with a changed net and is routed again"
-    }
-    close $stream
+  } elseif { [llength $route_names] > 0 } {
+    dict set groups 0 $route_names
+  }
+  puts "eco route: [llength $route_names] nets in [dict size $groups] groups"
+  set routed_names {}
+  set group_number 0
+  foreach tile [lsort -integer [dict keys $groups]] {
+    incr group_number
+    set route_names [dict get $groups $tile]
     set stream [open $work_dir/nets.txt w]
     puts $stream [join $route_names \n]
     close $stream
+    set later {}
+    foreach other [dict keys $groups] {
+      if { $other > $tile } {
+        lappend later {*}[dict get $groups $other]
+      }
+    }
+    set stream [open $work_dir/later.txt w]
+    puts $stream [join $later \n]
+    close $stream
+    puts "eco route: group $group_number (tile $tile), [llength $route_names] nets"
+
+    # A held wire can block the only access to a changed pin, or the router
+    # can miss a rule at the end of a held wire, which it sees as special. The
+    # scratch route then ends with a violation, or the check of the copied
+    # wires finds one, between the two. Such held nets lose their wires too,
+    # are listed in released.txt, and the route runs again.
+    set threads [expr { [env_var_exists_and_non_empty ECO_ROUTE_THREADS] ? $::env(ECO_ROUTE_THREADS) : 4 }]
+    set openroad [expr { [env_var_exists_and_non_empty OPENROAD_EXE] ? $::env(OPENROAD_EXE) : "openroad" }]
+    for { set attempt 1 } { [llength $route_names] > 0 } { incr attempt } {
+      log_cmd write_def $work_dir/eco.def
+      set ::env(ECO_ROUTE_SCRATCH) $work_dir
+      file delete $work_dir/wires.txt $work_dir/drc.rpt
+      set scratch_log $work_dir/scratch_${group_number}_$attempt.log
+      puts "eco route: scratch session $attempt of group $group_number on $threads threads, log $scratch_log"
+      set failed [catch { exec /usr/bin/time -f "%e s, %M kB" -o $work_dir/scratch_time.txt \
+        $openroad -no_init -no_splash -exit -threads $threads $route_script >& $scratch_log } message]
+      unset ::env(ECO_ROUTE_SCRATCH)
+      puts "eco route: scratch session $attempt of group $group_number took [read_lines $work_dir/scratch_time.txt]"
+      if { $failed || ![file exists $work_dir/wires.txt] } {
+        set partners {}
+        if { [file exists $work_dir/drc.rpt] } {
+          set partners [held_partners $block $route_names [violation_sources $work_dir/drc.rpt]]
+        }
+        if { $attempt == 3 || [llength $partners] == 0 } {
+          error "eco route: the scratch route failed, see $scratch_log: $message"
+        }
+      } else {
+        # missing block vias
+        set tech [ord::get_db_tech]
+        set wire_lines [read_lines $work_dir/wires.txt]
+        foreach line $wire_lines {
+          if { [lindex $line 0] ne "block_via" } {
+            continue
+          }
+          lassign $line - name values
+          if { [$block findVia $name] ne "NULL" } {
+            continue
+          }
+          set params [odb::dbViaParams]
+          dict for {key value} $values {
+            if { [string match *Layer $key] } {
+              set value [$tech findLayer $value]
+            }
+            $params set$key $value
+          }
+          set via [odb::dbVia_create $block $name]
+          $via setViaParams $params
+          puts "eco route: block via $name created"
+        }
+
+        # wires of the changed nets
+        set encoder [odb::dbWireEncoder]
+        set copied_lengths [dict create]
+        set net "NULL"
+        foreach line [concat $wire_lines [list end]] {
+          set values [lassign $line code]
+          if { $code in {net end block_via} && $net ne "NULL" } {
+            $encoder end
+            set net "NULL"
+          }
+          switch $code {
+            net {
+              dict set copied_lengths [lindex $values 0] [lindex $values 1]
+              set net [$block findNet [lindex $values 0]]
+              if { $net eq "NULL" || [$net getWire] ne "NULL" } {
+                error "eco route: net [lindex $values 0] is missing or has a wire already"
+              }
+              $encoder begin [odb::dbWire_create $net]
+              set junctions [dict create]
+            }
+            path {
+              lassign $values layer type
+              $encoder newPath [$tech findLayer $layer] $type
+            }
+            junction {
+              lassign $values junction type
+              $encoder newPath [dict get $junctions $junction] $type
+            }
+            point {
+              lassign $values x y junction
+              dict set junctions $junction [$encoder addPoint $x $y]
+            }
+            point_ext {
+              lassign $values x y extension junction
+              dict set junctions $junction [$encoder addPoint $x $y $extension]
+            }
+            via {
+              lassign $values name junction
+              dict set junctions $junction [$encoder addVia [$block findVia $name]]
+            }
+            tech_via {
+              lassign $values name junction
+              dict set junctions $junction [$encoder addTechVia [$tech findVia $name]]
+            }
+            rect {
+              $encoder addRect {*}$values
+            }
+            iterm {
+              lassign $values instance pin
+              $encoder addITerm [[$block findInst $instance] findITerm $pin]
+            }
+            bterm {
+              $encoder addBTerm [$block findBTerm [lindex $values 0]]
+            }
+          }
+        }
+
+        # each copied wire as long in its data as in the scratch route
+        dict for {name length} $copied_lengths {
+          if { [[[$block findNet $name] getWire] length] != $length } {
+            error "eco route: the wire of $name has another length here than in the scratch route"
+          }
+        }
+        puts "eco route: [dict size $copied_lengths] wires copied from the scratch route"
+
+        # The router keeps the design of its first check in a session, so the
+        # copied wires are checked in a session of their own.
+        log_cmd write_db $work_dir/copied.odb
+        file delete {*}[glob -nocomplain $work_dir/check_drc_*.rpt]
+        set check_log $work_dir/check_${group_number}_$attempt.log
+        set failed [catch { exec env -u ECO_ROUTE_OUTPUT ECO_ROUTE_CHECK=1 ECO_ROUTE_INPUT=$work_dir/copied.odb \
+          $openroad -no_init -no_splash -exit -threads $threads $route_script >& $check_log }]
+        puts "eco route: check of the copied wires [expr { $failed ? "failed" : "passed" }], log $check_log"
+        set sources {}
+        foreach report [glob -nocomplain $work_dir/check_drc_*.rpt] {
+          lappend sources {*}[violation_sources $report]
+        }
+        set partners [held_partners $block $route_names $sources]
+        if { !$failed || $attempt == 3 || [llength $partners] == 0 } {
+          break
+        }
+        foreach name $route_names {
+          odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+      }
+
+      set stream [open $work_dir/released.txt a]
+      foreach name $partners {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+        lappend route_names $name
+        puts $stream $name
+        puts "eco route: held net $name is in a violation with a changed net and is routed again"
+      }
+      close $stream
+      set stream [open $work_dir/nets.txt w]
+      puts $stream [join $route_names \n]
+      close $stream
+    }
+    lappend routed_names {*}$route_names
   }
+
+  # the final check reads every net that was routed, released ones too
+  set stream [open $work_dir/nets.txt w]
+  puts $stream [join $routed_names \n]
+  close $stream
+  file delete $work_dir/later.txt
 }
 
 check_eco_route $block $work_dir
