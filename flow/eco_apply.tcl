@@ -842,11 +842,13 @@ if { [dict get $changes total] > $budget } {
 
 # nets whose pins changed, and the nets of new and resized cells, lose their wires
 set changed_nets $touched_nets
+set eco_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $base_masters $name] && [dict get $base_masters $name] eq [[$inst getMaster] getName] } {
     continue
   }
+  lappend eco_cells $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
@@ -885,6 +887,13 @@ log_cmd global_route -end_incremental \
 if { ![env_var_exists_and_non_empty ECO_ROUTE_DIR] } {
   set ::env(ECO_ROUTE_DIR) $::env(OBJECTS_DIR)/eco_route
 }
+# the new, resized and moved cells, whose neighbours' pin-access shapes the
+# route looks at
+file mkdir $::env(ECO_ROUTE_DIR)
+set stream [open $::env(ECO_ROUTE_DIR)/cells.txt w]
+puts $stream [join $eco_cells \n]
+close $stream
+set ::env(ECO_ROUTE_CELLS) $::env(ECO_ROUTE_DIR)/cells.txt
 set eco_block $block
 source [file join [file dirname [info script]] eco_route.tcl]
 set block $eco_block

@@ -15,9 +15,12 @@ proc held_signature { wire } {
 
 proc read_lines { file_name } {
   set stream [open $file_name]
-  set lines [split [string trim [read $stream]] \n]
+  set text [string trim [read $stream]]
   close $stream
-  return $lines
+  if { $text eq "" } {
+    return {}
+  }
+  return [split $text \n]
 }
 
 # boxes that overlap or touch merge into their bounding box
@@ -550,7 +553,12 @@ if { [env_var_exists_and_non_empty ECO_ROUTE_SCRATCH] } {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # A short against a held wire does not go by iterations, since the router
+  # cannot move the held wire; the main session releases that wire's net and
+  # routes again. So the scratch route stops after ECO_ROUTE_END_ITER
+  # iterations (20) in place of the router's 64.
+  set end_iter [expr { [env_var_exists_and_non_empty ECO_ROUTE_END_ITER] ? $::env(ECO_ROUTE_END_ITER) : 20 }]
+  lappend route_args -droute_end_iter $end_iter
   log_cmd detailed_route {*}$route_args
 
   set violations [drt::detailed_route_num_drvs]
@@ -686,10 +694,23 @@ if { ![env_var_equals ECO_ROUTE_CHECK 1] } {
       }
     }
   }
+  # The cells looked at are the new and moved ones that the caller lists in
+  # ECO_ROUTE_CELLS, one name a line, or else every cell of a changed net. A
+  # cell that kept its place already had its neighbours' shapes beside it.
   set changed_cells [dict create]
-  foreach name $route_names {
-    foreach iterm [[$block findNet $name] getITerms] {
-      dict set changed_cells [[$iterm getInst] getName] [$iterm getInst]
+  if { [env_var_exists_and_non_empty ECO_ROUTE_CELLS] } {
+    foreach name [read_lines $::env(ECO_ROUTE_CELLS)] {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        error "eco route: cell $name of $::env(ECO_ROUTE_CELLS) is not in the design"
+      }
+      dict set changed_cells $name $inst
+    }
+  } else {
+    foreach name $route_names {
+      foreach iterm [[$block findNet $name] getITerms] {
+        dict set changed_cells [[$iterm getInst] getName] [$iterm getInst]
+      }
     }
   }
   set route_set [dict create]
