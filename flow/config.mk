@@ -100,12 +100,12 @@ export ROUTE_THREADS ?= 14
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_threads.tcl
 export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 # the ECO round routes its changed nets against the held wiring of the
-# others, in groups by tiles of 139 um (2 columns and 2 rows over the die),
-# each in a scratch session of its own, alone on the machine; the detailed
-# route of the base grew to 28 GB at half of its first iteration, with the
-# routed shapes, and a scratch session holds those shapes as special wires,
-# so a quarter of the die keeps it well inside the machine
-export ECO_ROUTE_GROUP_UM ?= 139
+# others, in groups by tiles of 185 um (one column, rows split at 185 um),
+# each in a scratch session of its own, alone on the machine; a scratch
+# session of run 8 over 35% of the die peaked at 15.8 GB, so a whole-die
+# session would come near the machine's memory beside the main session, and
+# each session costs its setup and iterations again
+export ECO_ROUTE_GROUP_UM ?= 185
 export ECO_ROUTE_THREADS ?= $(ROUTE_THREADS)
 
 # final report
