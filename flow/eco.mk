@@ -110,3 +110,30 @@ eco-count-bad:
 	echo "eco_count failed on the extra cells and on the moved macro, as it must"
 
 .DEFAULT_GOAL := $(eco_default_goal)
+
+# The ECO route on the platform's small example design, routed by the stock
+# flow in a folder of its own: new buffers in the four quarters of the die,
+# routed in four groups, must pass the route's check, and a copy with one new
+# buffer moved onto its neighbours must fail it.
+ECO_ROUTE_TEST_HOME ?= $(ECO_PROJECT_DIR)/build/eco_route_test
+ECO_ROUTE_TEST_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(ECO_ROUTE_TEST_HOME) NUM_CORES=2
+ECO_ROUTE_TEST_RUN = $(ECO_ROUTE_TEST_ORFS) command OR_ARGS="-exit -no_splash $(ECO_FLOW_DIR)/eco_route_test.tcl"
+
+.PHONY: eco-route-test eco-route-test-bad
+eco-route-test:
+	mkdir -p $(ECO_ROUTE_TEST_HOME)
+	$(ECO_ROUTE_TEST_ORFS) finish > $(ECO_ROUTE_TEST_HOME)/flow.log 2>&1 || { tail -20 $(ECO_ROUTE_TEST_HOME)/flow.log; exit 1; }
+	ECO_ROUTE_GROUP_UM=4.3 ECO_ROUTE_THREADS=2 $(ECO_ROUTE_TEST_RUN) > $(ECO_ROUTE_TEST_HOME)/eco_route_test.log 2>&1 \
+	  || { grep -E 'eco route|test|Error' $(ECO_ROUTE_TEST_HOME)/eco_route_test.log | tail -20; exit 1; }
+	grep -E '^(eco route: [0-9]+ (changed|held|markers)|test)' $(ECO_ROUTE_TEST_HOME)/eco_route_test.log
+
+eco-route-test-bad: eco-route-test
+	ECO_ROUTE_TEST_BAD=1 $(ECO_ROUTE_TEST_RUN) > $(ECO_ROUTE_TEST_HOME)/eco_route_bad_copy.log 2>&1
+	results=$$(ls -d $(ECO_ROUTE_TEST_HOME)/results/asap7/gcd/base); objects=$$(ls -d $(ECO_ROUTE_TEST_HOME)/objects/asap7/gcd/base); \
+	if ECO_ROUTE_CHECK=1 ECO_ROUTE_INPUT=$$results/eco_route_bad.odb ECO_ROUTE_DIR=$$objects/eco_route_test \
+	  $(ECO_ROUTE_TEST_ORFS) command OR_ARGS="-exit -no_splash $(ECO_FLOW_DIR)/eco_route.tcl" \
+	  > $(ECO_ROUTE_TEST_HOME)/eco_route_bad.log 2>&1; then \
+	  echo "the ECO route check passed the moved buffer"; exit 1; fi
+	grep 'check failed: .*design rule violations on changed nets' $(ECO_ROUTE_TEST_HOME)/eco_route_bad.log
+	echo "the ECO route check failed on the moved buffer, as it must"
