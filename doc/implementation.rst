@@ -512,7 +512,7 @@ The own checks last ran on the stock final database of run 7b, with its extracte
 Status
 ------
 
-Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan order by clock leaf and the memory clock advance to a routed database with 0 router violations. Sign-off of its stock final database passes 27 checks and leaves hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins at SS) open. The ECO round repairs both, but its detailed route reroutes the whole die and did not finish, so the route of the changed nets alone comes next (Taveta-DMB runs, run 7).
+Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan order by clock leaf and the memory clock advance to a routed database with 0 router violations. Sign-off of its stock final database passes 27 checks and leaves hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins at SS) open. The ECO round repairs both, but its detailed route reroutes the whole die and did not finish, so the route of the changed nets alone comes next (Taveta-DMB runs, run 7). Run 8 rebuilt run 7b on a new machine with the same placement, tree and global route, routed in 1 h 36 min on 14 threads, and its ECO round, with the route of the changed nets alone, wrote base_eco: 449 added cells, hold +3.1 ps at FF and no slew violation in the round's own extraction, not yet signed off (Taveta-DMB runs, run 8).
 
 .. list-table::
    :header-rows: 1
@@ -540,6 +540,6 @@ Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan ord
    * - IR drop and power
      - 2.52% of the supply, 139.1 mW in the workload
    * - run times on 8 threads
-     - synthesis to placement 21.3 min, tree 11 min, global route with repair 24.8 min, detailed route 3 h 38 min at 35.3 GB, final stage 11 min, full sign-off 40.6 min on 8 jobs at 12.4 GB; the ECO round's route 2 h 17 min for two iterations before it stopped
+     - synthesis to placement 21.3 min, tree 11 min, global route with repair 24.8 min, detailed route 3 h 38 min at 35.3 GB, final stage 11 min, full sign-off 40.6 min on 8 jobs at 12.4 GB (run 7b); detailed route 1 h 36 min at 38.9 GB on 14 threads and the ECO round 1 h 30 min with its route of the changed nets (run 8)
 
-The hold buffers that remain sit mostly on functional paths between registers of different clock leaves and from the input ports. The detailed route, which the ECO round repeats over the whole die, is the longest step, so a route of the changed nets alone is the next change to the flow.
+The hold buffers that remain sit mostly on functional paths between registers of different clock leaves and from the input ports. The ECO round no longer repeats the detailed route over the whole die: it routes the changed nets alone against the held wiring of the others.

@@ -105,3 +105,14 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 73,651 synthesized, 87,384 with signal pins in the final database
      - 12,285 um2 of cells
      - r05_closure
+   * - 8
+     - d12926e (3 lanes, frozen)
+     - run 7b rebuilt, detailed route on 14 threads (1 h 36 min); ECO round with the route of the changed nets
+     - +46.0 (flow final report, SS)
+     - 0
+     - +3.0 and -6.1 (flow final report, SS and FF), 5,342 hold buffers
+     - 0
+     - 0 router violations
+     - as run 7b
+     - as run 7b
+     - r06_eco_route

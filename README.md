@@ -6,7 +6,7 @@ Taveta-DMB is the displacement micro-map binner of a mobile GPU's tiler. It take
 
 The picture is the stock final database of run 7b, from the flow's final report ([runs/r05_closure.rst](runs/r05_closure.rst), which also has the congestion map).
 
-**Status: not signed off.** Run 7b rebuilt the frozen RTL with the closure changes of the flow (memory clock pins on the tree, a balancing step for gated branches and memories, scan chains ordered by clock leaf, a 20% slew margin) and was routed with no router violation. `signoff run` on its stock final database (commit d9b7bf1) ends SIGNOFF OPEN: 27 checks pass, and hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins over 320 ps at SS) are open, both moved by the detailed route. The own checks pass but one: clock skew is 74.3, 54.1 and 45.8 ps at SS, TT and FF against 100, 80 and 65, and the M7 reserve is read from the routed wires, while the 5,342 hold buffers miss the 4,000 bar. The ECO round on the routed database repaired hold and slew, but its detailed route reroutes the whole die (about 2.5 hours) and stopped on a pin without access point, so base_eco was not written. A route of the changed nets alone is the next change. The netlist is not frozen, `make signoff` has not run in one piece, and the two late changes are not built on a routed database. The checks that CI runs pass.
+**Status: not signed off.** Run 7b rebuilt the frozen RTL with the closure changes of the flow (memory clock pins on the tree, a balancing step for gated branches and memories, scan chains ordered by clock leaf, a 20% slew margin) and was routed with no router violation. `signoff run` on its stock final database (commit d9b7bf1) ends SIGNOFF OPEN: 27 checks pass, and hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins over 320 ps at SS) are open, both moved by the detailed route. The own checks pass but one: clock skew is 74.3, 54.1 and 45.8 ps at SS, TT and FF against 100, 80 and 65, and the M7 reserve is read from the routed wires, while the 5,342 hold buffers miss the 4,000 bar. Run 8 rebuilt run 7b on a new machine with the same placement, tree and global route, and routed in 1 h 36 min on 14 threads (3 h 38 min on 8 before); its flow final report gives the same slack. The ECO round now routes only the changed nets against the held wiring of the others (flow/eco_route.tcl, [runs/r06_eco_route.rst](runs/r06_eco_route.rst)); on run 8 it routed the 1,474 changed nets in four scratch sessions, held 84,995 wires unchanged, and wrote base_eco with 449 added cells, whose own extraction shows hold +3.1 ps at FF and no slew violation. base_eco is not yet signed off. The netlist is not frozen, `make signoff` has not run in one piece, and the two late changes are not built on a routed database. The checks that CI runs pass.
 
 ## RTL freeze
 
@@ -71,7 +71,8 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make signoff` | the whole flow from RTL to GDS, the full `signoff run`, then `make -k own-checks` |
 | `make own-checks` | the project's own checks on the final database and netlist: clock skew and insertion at SS, TT and FF (clock-report), SLVT share, M7 reserve, outline aspect and utilization (check-final), hold buffers by kind (hold-buffers), the four-state simulation (xprop) and the scan shift simulation (scan-shift); each writes its figure to signoff/pending while it misses. `FINAL_VARIANT=base` runs them on the stock final database |
 | `make own-checks-bad` | each own check on a bad input, passing only if the check fails |
-| `make -f flow/Makefile eco-repair` | the ECO round on the routed database of the base (hold and slew repair, incremental route, fill), into the variant base_eco; `make final` runs it after the stock final stage |
+| `make -f flow/Makefile eco-repair` | the ECO round on the routed database of the base (hold and slew repair, the route of the changed nets alone by flow/eco_route.tcl, fill), into the variant base_eco; `make final` runs it after the stock final stage |
+| `make eco-route-test`, `make eco-route-test-bad` | the ECO route on the platform's asap7 gcd example (new buffers in four groups), and its check failing on a copy with one new buffer moved onto its neighbours |
 | `make late-paths` | setup slack at SS of the paths that the two late changes lengthen, on the final database with its SPEF |
 | `make handoff`, `make views` | the hand-off views of a final database into build/handoff/VARIANT, and the small ones copied to views/VARIANT |
 | `make eco1`, `make eco2` | each late change as an ECO on the frozen routed database of the base (flow/eco.mk): synthesis of the revision, its patch (flow/eco_diff.py), the patch on the database (flow/eco_apply.tcl) and the count of changed cells (flow/eco_count.tcl); not yet run on a routed base |
