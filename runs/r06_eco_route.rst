@@ -125,7 +125,7 @@ This is the flow's own figure on the ECO database, not sign-off's. The stock fin
    final slow: worst setup slack 45.9 ps, setup TNS 0.0 ps, worst hold slack 8.2 ps
    final fast: worst setup slack 219.9 ps, setup TNS 0.0 ps, worst hold slack 3.1 ps
 
-Setup at SS lost 0.1 ps to the round (46.0 ps on the stock final database), and the report's static drop was 1.15%.
+Setup at SS lost 0.1 ps to the round (46.0 ps on the stock final database). The report's own drop analysis, fed over all top straps, read 1.15%; sign-off's, from its bump sources, read 2.52% on run 7b.
 
 Open
 ----
