@@ -127,12 +127,30 @@ This is the flow's own figure on the ECO database, not sign-off's. The stock fin
 
 Setup at SS lost 0.1 ps to the round (46.0 ps on the stock final database). The report's own drop analysis, fed over all top straps, read 1.15%; sign-off's, from its bump sources, read 2.52% on run 7b.
 
+Own checks of base_eco
+----------------------
+
+``make -k own-checks`` on base_eco (its database, SPEF, netlist and scan chain file) gave:
+
+.. code-block:: text
+
+   PASS clock-skew SS: 75.1 ps over flops and memories, limit 100 ps
+   PASS clock-skew TT: 53.9 ps over flops and memories, limit 80 ps
+   PASS clock-skew FF: 45.6 ps over flops and memories, limit 65 ps
+   PASS final-slvt: SLVT 7110 of 87833 cells (8.1%), 780 of 12324 um2 (6.3%), at most 35% by count and by area
+   PASS final-m7: 968 of 2886 M7 tracks reserved (33.5%) in 8 stripes, 0 of 3670 signal shapes on M7 inside them (86468 routed nets), at least a third and none
+   PASS final-aspect: die 184.68 x 277.02 um, height over width 1.5000 (core 1.5000), 1.5 within 1% with the long edges west and east
+   MISS hold-buffers 5701 hold buffers, limit below 4000 (scan links 1311, memory inputs 737, output ports 0, other 3653)
+   PASS scan-shift: all 16 chains shift, 950 cycles, seed 1
+   PASS xprop-rtl: in_ready, out_valid and cp_status known in all 64 cycles after a 4-edge reset
+   PASS xprop-netlist: in_ready, out_valid and cp_status known in all 64 cycles after a 4-edge reset
+
 Open
 ----
 
-- base_eco is not signed off, and the own checks were not run on it: the round ended at 03:22 UTC, and a full sign-off takes about 40 minutes, which did not fit before this session had to land. The hold and slew rows of the pending list therefore stay, with run 7b's sign-off figures.
+- base_eco is not signed off: the round ended at 03:32 UTC with its GDS, and a full sign-off takes about 40 minutes, which did not fit before this session had to land. The hold and slew rows of the pending list therefore stay, with run 7b's sign-off figures.
 - The check of the ECO route accepts drt::check_drc markers on changed nets of types that the same check reports on untouched wiring (162 such on this round: 90 end-of-line keep-out, 36 corner spacing, 21 end-of-line spacing, 11 metal spacing, 4 minimum width). Only the sign-off DRC deck on the GDS can say whether any is real.
 - The main session of the round came within 3 GB of the machine's memory in its final check.
-- Hold buffers: 5,342 plus the round's 359, against the 4,000 bar, a miss.
+- Hold buffers: 5,701 on base_eco (the 5,342 of the route and the round's 359), against the 4,000 bar, a miss.
 - The markers of the router's first iteration are not reported by it; the census is of the second.
 - No netlist freeze, no clean ``make signoff`` in one piece, and the two late changes not applied to a routed database.

@@ -25,7 +25,7 @@ The RTL was frozen at commit d12926e. From then on an RTL change needs a reason 
 | outline | 3:2, long edges west and east, 46% utilization, fixed at RTL freeze | core 182.52 x 273.78 um, die 184.68 x 277.02 um (51,160 um2), height over width 1.5000 | run 7b, sign-off placement and own check-final |
 | signal layers | M1 to M7, a third of M7 kept free | no signal above M7 (sign-off routing); 968 of 2,886 M7 tracks reserved (33.5%); 0 of 3,764 M7 signal shapes in the stripes, read from the routed wires | run 7b, own check-final |
 | cells | about 50,000 planned, 100,000 ceiling | 73,651 synthesized; 95,533 at global route with taps and spares; 87,384 with signal pins in the final database | run 7b, 6861619 |
-| hold buffers | below 4,000 (closure issue) | 5,342 (scan links 1,220, memory inputs 732, other 3,390), a miss; run 6 had 12,483 | run 7b, own hold-buffers |
+| hold buffers | below 4,000 (closure issue) | 5,342 (scan links 1,220, memory inputs 732, other 3,390) on run 7b; 5,701 (1,311, 737, 3,653) on run 8's base_eco after the ECO round; a miss; run 6 had 12,483 | run 7b and run 8, own hold-buffers |
 | SLVT share | at most 35% of cells | 8.1% of cells, 6.4% of their area | run 7b, own check-final |
 | clock skew | 100, 80 and 65 ps at SS, TT and FF over flops and memory pins (specification, Clocks, reset and test) | 74.3, 54.1 and 45.8 ps, insertion 497.0, 370.8 and 300.1 ps | run 7b, own clock-report |
 | clock slew | 60 ps | 58.17 ps at TT | run 7b, sign-off clocks |
