@@ -98,9 +98,59 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend traced $members
 }
 
+# The base chains differ in length by at most one. A revision (SCAN_BASE_LIST,
+# the chain listing of the frozen base) keeps every base flop that it does not
+# sweep in its chain and order, and adds its new flops to chains, so its chains
+# may differ by one plus the flops it added and swept.
+set allowed 1
+if {[info exists ::env(SCAN_BASE_LIST)]} {
+  set base_chains [dict create]
+  set file [open $::env(SCAN_BASE_LIST)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[string match "#*" $line]} continue
+    lassign [split $line] chain order name
+    dict lappend base_chains $chain $name
+  }
+  close $file
+  set base_flops [dict create]
+  dict for {chain members} $base_chains {
+    foreach name $members {
+      dict set base_flops $name $chain
+    }
+  }
+  set added 0
+  set kept 0
+  set moved 0
+  set disordered 0
+  for {set chain 0} {$chain < [llength $traced]} {incr chain} {
+    set order {}
+    foreach name [lindex $traced $chain] {
+      if {![dict exists $base_flops $name]} {
+        incr added
+      } elseif {[dict get $base_flops $name] != $chain} {
+        incr moved
+        puts "  $name left base chain [dict get $base_flops $name] for chain $chain"
+      } else {
+        incr kept
+        lappend order $name
+      }
+    }
+    set base_order [expr {[dict exists $base_chains $chain] ? [dict get $base_chains $chain] : {}}]
+    set base_kept [lmap name $base_order {expr {$name in $order ? $name : [continue]}}]
+    if {$base_kept ne $order} {
+      incr disordered
+      puts "  chain $chain: its base flops are not in their base order"
+    }
+  }
+  set swept [expr {[dict size $base_flops] - $kept - $moved}]
+  set allowed [expr {1 + $added + $swept}]
+  report [expr {$moved == 0 && $disordered == 0}] revision "$kept base flops in their base chains,\
+    $added added, $swept swept, $moved in another chain, $disordered chains out of base order,\
+    against $::env(SCAN_BASE_LIST)"
+}
 set lengths [lmap members $traced {llength $members}]
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-report [expr {$spread <= 1}] lengths "$lengths, spread $spread"
+report [expr {$spread <= $allowed}] lengths "$lengths, spread $spread, allowed $allowed"
 
 set missing [dict keys [dict filter $scan_flops value 0]]
 report [expr {[llength $missing] == 0}] coverage "[dict size $scan_flops] scan flops, [llength $missing] in no chain"

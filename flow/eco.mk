@@ -109,6 +109,26 @@ eco-count-bad:
 	grep '^FAIL macros: .* moved' $(ECO_CHECKS)/count_macro.log
 	echo "eco_count failed on the extra cells and on the moved macro, as it must"
 
+# the revision's scan chains: traced from scan_in to scan_out, the listing beside
+# its database, and every base flop in its base chain and order
+# (flow/check_scan.tcl with SCAN_BASE_LIST)
+.PHONY: eco-check-scan eco-check-scan-bad
+eco-check-scan:
+	$(ECO_FLOW) FLOW_VARIANT=$(ECO_REVISION) CHECKS=$(ECO_CHECKS)/$(ECO_REVISION) check-scan \
+	  SCAN_ODB=$(ECO_REVISION_ODB) SCAN_BASE_LIST=$(ECO_FROZEN_DIR)/scan_chains.txt
+	grep -q '^scan check: all passed' $(ECO_CHECKS)/$(ECO_REVISION)/scan.log
+
+# the same check must fail against a base listing with two flops of chain 0 swapped
+eco-check-scan-bad:
+	mkdir -p $(ECO_CHECKS)
+	awk '$$1 == 0 && $$2 == 0 { first = $$0; next } $$1 == 0 && $$2 == 1 { print; print first; next } { print }' \
+	  $(ECO_FROZEN_DIR)/scan_chains.txt > $(ECO_CHECKS)/swapped_chains.txt
+	if $(ECO_FLOW) FLOW_VARIANT=$(ECO_REVISION) CHECKS=$(ECO_CHECKS)/$(ECO_REVISION)_swapped check-scan \
+	  SCAN_ODB=$(ECO_REVISION_ODB) SCAN_BASE_LIST=$(ECO_CHECKS)/swapped_chains.txt > $(ECO_CHECKS)/scan_swapped.log 2>&1; then \
+	  echo "check_scan passed a revision against a base listing out of order"; exit 1; fi
+	grep '^FAIL revision: .* 1 chains out of base order' $(ECO_CHECKS)/scan_swapped.log
+	echo "check_scan failed against the swapped base listing, as it must"
+
 .DEFAULT_GOAL := $(eco_default_goal)
 
 # The ECO route on the platform's small example design, routed by the stock

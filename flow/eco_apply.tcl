@@ -498,6 +498,7 @@ proc mean_point { points } {
   return [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]]
 }
 
+set unplaced_flops {}
 foreach entry $new_flops {
   lassign $entry inst flop
   set points {}
@@ -512,13 +513,16 @@ foreach entry $new_flops {
     set points [pin_points $inst]
   }
   if { [llength $points] == 0 } {
-    error "eco: [$inst getName] has neither near cells nor placed neighbours"
+    # a flop among new cells only (a new counter, say) is placed with them
+    puts "eco: [$inst getName] has neither near cells nor placed neighbours, placed with the new cells"
+    lappend unplaced_flops $inst
+    continue
   }
   dict set located [$inst getName] [mean_point $points]
 }
 
 # cells fed only by other new cells are placed once those are
-set pending $new_cells
+set pending [concat $new_cells $unplaced_flops]
 while { [llength $pending] } {
   set waiting {}
   foreach inst $pending {
@@ -535,7 +539,7 @@ while { [llength $pending] } {
   set pending $waiting
 }
 for { set pass 0 } { $pass < 3 } { incr pass } {
-  foreach inst $new_cells {
+  foreach inst [concat $new_cells $unplaced_flops] {
     dict set located [$inst getName] [mean_point [pin_points $inst]]
   }
 }
