@@ -9,6 +9,10 @@ eco_default_goal := $(.DEFAULT_GOAL)
 ECO_REVISIONS = eco1 eco2
 ECO_CORES ?= 4
 ECO_BUDGET ?= 300
+# Hold repair of a revision works to 3 ps. The frozen base's worst hold slack is
+# +3.1 ps at FF in its sign-off, so the base's own endpoints take no buffer from
+# the 300-cell budget, and the revision's new links get 3 ps for their route.
+ECO_HOLD_MARGIN ?= 3
 ECO_WORK_HOME ?= $(ECO_PROJECT_DIR)/build/flow
 ECO_FROZEN_ODB ?= $(ECO_WORK_HOME)/results/asap7/taveta_dmb/base_eco/6_final.odb
 ECO_FROZEN_DIR = $(patsubst %/,%,$(dir $(abspath $(ECO_FROZEN_ODB))))
@@ -18,7 +22,7 @@ ECO_OPENROAD = timeout 1800 openroad -exit -no_splash -threads 1
 # the flow's own Makefile with this one, for ORFS and ORFS_RUN
 ECO_FLOW = $(MAKE) --no-print-directory -f $(ECO_FLOW_DIR)/Makefile -f $(ECO_MK) \
   WORK_HOME=$(ECO_WORK_HOME) NUM_CORES=$(ECO_CORES) ECO_ROUTE_THREADS=$(ECO_CORES) \
-  ECO_BASE_DIR=$(ECO_FROZEN_DIR) ECO_BUDGET=$(ECO_BUDGET)
+  ECO_BASE_DIR=$(ECO_FROZEN_DIR) ECO_BUDGET=$(ECO_BUDGET) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 # a revision's changed modules replace their base files
 eco_sources = $(filter-out $(addprefix $(ECO_PROJECT_DIR)/rtl/,$(notdir $(wildcard $(ECO_PROJECT_DIR)/eco/$(1)/*.v))), \

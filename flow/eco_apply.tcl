@@ -665,16 +665,28 @@ foreach entry $new_flops {
   [$inst findITerm CLK] connect $leaf
   touch $leaf
 
+  # The flop before it in its chain is the nearest base scan flop on the same
+  # clock leaf, so that the new link sees no skew; only where the leaf has no
+  # scan flop is it the nearest one on any leaf.
   set anchor ""
   set anchor_distance 0
-  dict for {member chain} $chain_of {
-    if { ![dict exists $base_masters $member] } {
-      continue
+  foreach same_leaf {1 0} {
+    dict for {member chain} $chain_of {
+      if { ![dict exists $base_masters $member] } {
+        continue
+      }
+      set member_inst [$block findInst $member]
+      if { $same_leaf && [[$member_inst findITerm CLK] getNet] ne $leaf } {
+        continue
+      }
+      set d [distance $point [inst_center $member_inst]]
+      if { $anchor eq "" || $d < $anchor_distance } {
+        set anchor $member
+        set anchor_distance $d
+      }
     }
-    set d [distance $point [inst_center [$block findInst $member]]]
-    if { $anchor eq "" || $d < $anchor_distance } {
-      set anchor $member
-      set anchor_distance $d
+    if { $anchor ne "" } {
+      break
     }
   }
   set anchor_inst [$block findInst $anchor]
@@ -692,8 +704,9 @@ foreach entry $new_flops {
   touch $source
   dict set chains $chain [linsert $members [expr { $index + 1 }] $name]
   dict set chain_of $name $chain
-  puts [format "eco: %s (%s) on clock leaf %s, after %s in chain %d, %.2f um away" \
-    $name $kind [$leaf getName] $anchor $chain [expr { double($anchor_distance) / $dbu }]]
+  puts [format "eco: %s (%s) on clock leaf %s, after %s in chain %d, %.2f um away, %s" \
+    $name $kind [$leaf getName] $anchor $chain [expr { double($anchor_distance) / $dbu }] \
+    [expr { $same_leaf ? "on the same leaf" : "on another leaf" }]]
 }
 
 # chain listing of the revision

@@ -72,6 +72,47 @@ proc clip_to_die { x1 y1 x2 y2 } {
   return [list $x1 $y1 $x2 $y2]
 }
 
+# The patches of a wire (RECT in DEF: metal that the router adds beside a
+# point, such as a minimum-area patch) as layer and box. The path iterator
+# leaves them out, and the decoder's rectangle takes output arguments that Tcl
+# cannot give, so their offsets are read from the wire data, where each is a
+# code 14 and four values, and placed at the point decoded before them.
+proc wire_patches { wire } {
+  set offsets {}
+  for { set index 0 } { $index < [$wire length] } { incr index } {
+    if { ([$wire getOpcode $index] & 0x1f) == 14 } {
+      lappend offsets [lmap offset {0 1 2 3} { $wire getData [expr { $index + $offset }] }]
+    }
+  }
+  if { [llength $offsets] == 0 } {
+    return {}
+  }
+  set patches {}
+  set point {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for { set code [$decoder next] } { $code != $odb::dbWireDecoder_END_DECODE } { set code [$decoder next] } {
+    if { $code == $odb::dbWireDecoder_POINT } {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif { $code == $odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } elseif { $code == $odb::dbWireDecoder_RECT } {
+      if { [llength $offsets] == 0 || [llength $point] != 2 } {
+        error "eco route: a patch of net [[$wire getNet] getName] has no offsets or no point before it"
+      }
+      set offsets [lassign $offsets offset]
+      lassign $point x y
+      lassign $offset dx1 dy1 dx2 dy2
+      lappend patches [list [$decoder getLayer] [expr { $x + $dx1 }] [expr { $y + $dy1 }] \
+        [expr { $x + $dx2 }] [expr { $y + $dy2 }]]
+    }
+  }
+  if { [llength $offsets] > 0 } {
+    error "eco route: net [[$wire getNet] getName] has more patches in its data than its decoder gives"
+  }
+  return $patches
+}
+
 # shapes of the pins and wires of a net, each with the node it belongs to
 proc net_shapes { net } {
   set shapes {}
@@ -121,6 +162,11 @@ proc net_shapes { net } {
       }
       incr node
     }
+  }
+  foreach patch [wire_patches $wire] {
+    lassign $patch layer x1 y1 x2 y2
+    lappend shapes [list $node wire [$layer getName] $x1 $y1 $x2 $y2]
+    incr node
   }
   return $shapes
 }
@@ -517,6 +563,7 @@ if { [env_var_exists_and_non_empty ECO_ROUTE_SCRATCH] } {
   # type gets half its width added at both ends, so each takes COREWIRE.
   set held 0
   set kept 0
+  set patches_kept 0
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
@@ -552,12 +599,22 @@ if { [env_var_exists_and_non_empty ECO_ROUTE_SCRATCH] } {
         odb::dbSBox_create $special_wire [$shape getTechLayer] $x1 $y1 $x2 $y2 COREWIRE
       }
     }
+    foreach patch [wire_patches $wire] {
+      lassign $patch layer px1 py1 px2 py2
+      set clipped [clip_to_die $px1 $py1 $px2 $py2]
+      if { $clipped eq {} } {
+        continue
+      }
+      incr kept
+      incr patches_kept
+      odb::dbSBox_create $special_wire $layer {*}$clipped COREWIRE
+    }
     odb::dbWire_destroy $wire
     $net setSpecial
     incr held
   }
-  puts "eco route: $held nets held as special nets, $kept of their shapes kept,\
-    [dict size $routed] nets to route"
+  puts "eco route: $held nets held as special nets, $kept of their shapes kept\
+    ($patches_kept patches), [dict size $routed] nets to route"
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   if { [env_var_exists_and_non_empty MIN_CLK_ROUTING_LAYER] } {
