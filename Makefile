@@ -50,13 +50,25 @@ early:
 ci: model check-cases function flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(CI_ODB)
 
-# the whole level from RTL to GDS and its hand-off views, then sign-off and the
-# own checks, which both run whatever the other gives
+# the base from RTL to GDS, the two late changes on its routed database, the
+# hand-off views of all three, then sign-off and the own checks of each, which
+# all run whatever the others give
+REVISIONS = eco1 eco2
+
 signoff: final
+	$(MAKE) check-freeze
 	$(MAKE) handoff
-	$(SIGNOFF) run $(CONFIG) && status=0 || status=$$?; \
-	$(MAKE) -k own-checks && own=0 || own=1; \
-	exit $$(( status || own ))
+	for revision in $(REVISIONS); do \
+	  $(MAKE) $$revision && $(MAKE) handoff VARIANT=$$revision FINAL_VARIANT=$$revision; \
+	done
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	for revision in $(REVISIONS); do \
+	  $(SIGNOFF) run signoff/taveta_dmb-$$revision.toml || status=1; \
+	  $(MAKE) -k revision-checks REVISION=$$revision || status=1; \
+	done; \
+	exit $$status
 
 # own checks of what signoff does not measure, on the final database and netlist
 FLOW_HOME ?= /opt/orfs/flow
@@ -174,9 +186,11 @@ $(CELLS): tests/xprop/clock_gate_cell.v
 XPROP = iverilog -g2012 -s tb_xprop tests/xprop/tb_xprop.v $(MODELS) $(CELLS)
 SIMULATE = timeout 1800 vvp -n
 
+XPROP_RTL ?= $(wildcard rtl/*.v)
+
 xprop: $(CELLS)
 	mkdir -p $(OWN)/xprop
-	$(XPROP) -o $(OWN)/xprop/rtl.vvp rtl/*.v > $(OWN)/xprop/rtl.log 2>&1 \
+	$(XPROP) -o $(OWN)/xprop/rtl.vvp $(XPROP_RTL) > $(OWN)/xprop/rtl.log 2>&1 \
 	  && $(SIMULATE) $(OWN)/xprop/rtl.vvp +key=xprop-rtl >> $(OWN)/xprop/rtl.log 2>&1 && rtl=0 || rtl=$$?; \
 	$(XPROP) -o $(OWN)/xprop/netlist.vvp $(XPROP_NETLIST) > $(OWN)/xprop/netlist.log 2>&1 \
 	  && $(SIMULATE) $(OWN)/xprop/netlist.vvp +key=xprop-netlist >> $(OWN)/xprop/netlist.log 2>&1 && netlist=0 || netlist=$$?; \
@@ -291,6 +305,46 @@ eco1-directed-base: $(ECO1_BUILD)/base/tb_taveta_dmb
 
 eco1-signoff-bench:
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench
+
+# own checks of a revision's final database, as for the base, with its misses
+# under the revision's name in the pending list, and its scan chains against
+# the frozen base's
+REVISION ?= eco1
+REVISION_SOURCES = $(filter-out $(addprefix rtl/,$(notdir $(wildcard eco/$(REVISION)/*.v))),$(wildcard rtl/*.v)) \
+  $(wildcard eco/$(REVISION)/*.v)
+
+.PHONY: revision-checks
+revision-checks:
+	test -d eco/$(REVISION)
+	$(MAKE) -k own-checks FINAL_VARIANT=$(REVISION) OWN=build/scripts/$(REVISION) \
+	  XPROP_RTL="$(REVISION_SOURCES)" PENDING_PREFIX=taveta_dmb-$(REVISION)/ && own=0 || own=1; \
+	$(FLOW) -f flow/eco.mk eco-check-scan ECO_REVISION=$(REVISION) && scan=0 || scan=1; \
+	exit $$(( own || scan ))
+
+# netlist freeze: the netlist of the frozen routed database (base_eco, written
+# by make final) against the checksum recorded at the freeze
+FROZEN_SUM = runs/frozen_netlist.sha256
+FROZEN_NETLIST = build/flow/results/asap7/taveta_dmb/base_eco/6_final.v
+
+.PHONY: check-freeze check-freeze-bad
+check-freeze:
+	test -s $(FROZEN_NETLIST) || { echo "FAIL freeze: $(FROZEN_NETLIST) is missing"; exit 1; }
+	sum=$$(awk 'NF == 2 && $$2 == "$(FROZEN_NETLIST)" { print $$1 }' $(FROZEN_SUM)); \
+	test -n "$$sum" || { echo "FAIL freeze: $(FROZEN_SUM) has no checksum of $(FROZEN_NETLIST)"; exit 1; }; \
+	built=$$(sha256sum < $(FROZEN_NETLIST) | cut -d' ' -f1); \
+	if [ "$$built" != "$$sum" ]; then echo "FAIL freeze: $(FROZEN_NETLIST) is $$built, the freeze recorded $$sum"; exit 1; fi; \
+	echo "PASS freeze: $(FROZEN_NETLIST) matches the recorded checksum $$sum"
+
+# the check must fail on a copy of the frozen netlist with one line added
+check-freeze-bad:
+	mkdir -p $(OWN)/freeze
+	{ cat $(FROZEN_NETLIST); echo "// one line more"; } > $(OWN)/freeze/changed.v
+	sed 's|$(FROZEN_NETLIST)|$(OWN)/freeze/changed.v|' $(FROZEN_SUM) > $(OWN)/freeze/sum
+	if $(MAKE) --no-print-directory check-freeze FROZEN_NETLIST=$(OWN)/freeze/changed.v \
+	  FROZEN_SUM=$(OWN)/freeze/sum > $(OWN)/freeze/bad.log 2>&1; then \
+	  echo "check-freeze passed a changed netlist"; exit 1; fi
+	grep '^FAIL freeze: .* is [0-9a-f]*, the freeze recorded' $(OWN)/freeze/bad.log
+	echo "check-freeze failed on the changed netlist, as it must"
 
 # hand-off views of a final database, in a folder of their own for each revision.
 # The kit has one set of extraction rules, so every corner gets the same SPEF.

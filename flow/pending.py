@@ -31,14 +31,17 @@ def main():
                 if reason not in misses[key]:
                     misses[key].append(reason)
 
+    # a revision's rows carry its name before the key
+    prefix = os.environ.get("PENDING_PREFIX", "")
+    names = {prefix + key for key in keys}
     rows = []
     if os.path.exists(pending):
         with open(pending) as handle:
-            rows = [row for row in handle.read().splitlines() if not row.strip() or row.split()[0] not in keys]
+            rows = [row for row in handle.read().splitlines() if not row.strip() or row.split()[0] not in names]
     for key in keys:
         if misses[key]:
             failed = True
-            rows.append(f"{key:<24}{'; '.join(misses[key])}")
+            rows.append(f"{prefix + key:<23} {'; '.join(misses[key])}")
             print(f"pending: {rows[-1]}")
     if rows or os.path.exists(pending):
         with open(pending, "w") as handle:
