@@ -29,9 +29,9 @@ The outline was fixed at RTL freeze and does not change in the closure run or th
 Ports and pins
 --------------
 
-Every pin sits on the die edge. The pin placer orders the pins within their span after placement, so the positions below hold for run 6 and can move within the same span in a later run. The exact shapes are in the LEF view.
+Every pin sits on the die edge. The positions below are those of run 7b, the database frozen at the netlist freeze, and run 8 and run 9 were rebuilt from it with the same placement and pins. Each position is the centre of the pin shape along the edge. The two late-change revisions keep every pin. The exact shapes are in the LEF view.
 
-.. list-table:: Pins (run 6)
+.. list-table:: Pins (run 7b and later)
    :header-rows: 1
 
    * - Port
@@ -51,7 +51,7 @@ Every pin sits on the die edge. The pin placer orders the pins within their span
      - 256
      - west
      - M4 (147 bits), M6 (109 bits)
-     - y 161.28 to 226.78
+     - y 161.29 to 226.76
    * - in_ready
      - out
      - 1
@@ -69,7 +69,7 @@ Every pin sits on the die edge. The pin placer orders the pins within their span
      - 256
      - east
      - M4 (181 bits), M6 (75 bits)
-     - y 30.24 to 247.42
+     - y 30.25 to 247.40
    * - out_ready
      - in
      - 1
@@ -81,7 +81,7 @@ Every pin sits on the die edge. The pin placer orders the pins within their span
      - 4
      - east
      - M4 (bit 2), M6
-     - y 216.29 to 221.98
+     - y 216.30 to 221.97
    * - clk
      - in
      - 1
@@ -117,13 +117,13 @@ Every pin sits on the die edge. The pin placer orders the pins within their span
      - 16
      - south
      - M5
-     - x 37.82 to 156.89
+     - x 37.84 to 156.88
    * - scan_out
      - out
      - 16
      - south
      - M5
-     - x 42.34 to 158.71
+     - x 42.35 to 158.70
 
 The west and east spans are set by the floorplan (the store gap nearest the middle of the west edge, and the height of the staging column on the east edge), and the clock pins by the middle of the south edge.
 
@@ -317,9 +317,9 @@ The stripes hold 968 of the 2,886 M7 tracks (33.5%), 121 tracks each. They are d
 Scan
 ----
 
-The block has 16 scan chains, shifted by scan_clk with test_mode and scan_en high. Every scan flop is an SDFH cell with only a QN output, so a chain of an odd number of flops inverts. The two flops of the reset synchronizer and the spare flops are in no chain. The chains are stitched by placement, so their members and ends are those of run 6 and will change in the closure run. The ordered list of every chain is ``scan_chains.txt`` beside the final database.
+The block has 16 scan chains, shifted by scan_clk with test_mode and scan_en high. Every scan flop is an SDFH cell with only a QN output, so a chain of an odd number of flops inverts. The two flops of the reset synchronizer and the spare flops are in no chain. The chains were stitched by placement in run 7b, the database frozen at the netlist freeze, and run 8 and run 9 kept its placement and chains, so the members and ends below are those of the handed-off views. The two late-change revisions keep every pin and add their new flops to existing chains. The ordered list of every chain is ``scan_chains.txt`` beside the final database.
 
-.. list-table:: Chains (run 6)
+.. list-table:: Chains (run 7b and later)
    :header-rows: 1
 
    * - Chain
@@ -341,28 +341,28 @@ The block has 16 scan chains, shifted by scan_clk with test_mode and scan_en hig
      - 46.67
      - 885
      - yes
-     - ``u_lane_gen[2].u_lane.u_vertex.edge4_x2[8]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_fetch.direction3[0]$_DFF_P_``
      - ``u_lane_gen[2].u_lane.u_vertex.corner4_x[17]$_DFF_P_``
    * - 2
      - 48.49
      - 53.10
      - 885
      - yes
-     - ``u_lane_gen[2].u_lane.u_vertex.edge5_x1[6]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_vertex.corner5_x[17]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_vertex.edge5_y2[0]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_vertex.corner5_x[18]$_DFF_P_``
    * - 3
      - 59.72
      - 61.93
      - 885
      - yes
      - ``u_lane_gen[2].u_lane.u_fetch.tag3[14]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_vertex.order3[2]$_SDFF_PP0_``
+     - ``u_lane_gen[2].u_lane.u_vertex.order4[2]$_DFF_P_``
    * - 4
      - 66.44
      - 76.14
      - 885
      - yes
-     - ``u_lane_gen[2].u_lane.u_fetch.tag3[8]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_vertex.corner_x[18]$_DFF_P_``
      - ``u_lane_gen[2].u_lane.u_fetch.tag3[3]$_DFF_P_``
    * - 5
      - 77.00
@@ -370,7 +370,7 @@ The block has 16 scan chains, shifted by scan_clk with test_mode and scan_en hig
      - 885
      - yes
      - ``u_lane_gen[2].u_lane.u_fetch.tag3[1]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_fetch.tag5[1]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_fetch.tag6[15]$_DFF_P_``
    * - 6
      - 82.86
      - 58.48
@@ -383,8 +383,8 @@ The block has 16 scan chains, shifted by scan_clk with test_mode and scan_en hig
      - 106.09
      - 886
      - no
-     - ``u_bank_crossbar.u_bank_gen[3].read_flops[28]$_DFF_P_``
-     - ``u_bank_crossbar.u_bank_gen[3].read_flops[26]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_evaluator.box_low_x[6]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_evaluator.tag7[5]$_DFF_P_``
    * - 8
      - 108.30
      - 112.24
@@ -398,51 +398,51 @@ The block has 16 scan chains, shifted by scan_clk with test_mode and scan_en hig
      - 885
      - yes
      - ``u_bank_crossbar.u_bank_gen[7].read_flops[5]$_DFF_P_``
-     - ``u_bank_crossbar.u_bank_gen[7].read_flops[0]$_DFF_P_``
+     - ``u_bank_crossbar.u_bank_gen[7].write_data[9]$_DFF_P_``
    * - 10
      - 119.34
      - 129.13
      - 885
      - yes
      - ``u_bank_crossbar.u_bank_gen[7].read_flops[1]$_DFF_P_``
-     - ``u_lane_gen[1].u_lane.u_scheduler.ring_mask[181]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_evaluator.emit_origin_y[6]$_DFF_P_``
    * - 11
      - 139.69
      - 140.46
      - 885
      - yes
-     - ``u_lane_gen[2].u_lane.u_scheduler.ring_mask[71]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_scheduler.ring_mask[131]$_DFF_P_``
+     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.write_slot[0]$_SDFFE_PN0P_``
+     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[3][14]$_DFF_P_``
    * - 12
      - 143.24
      - 145.74
      - 885
      - yes
-     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[2][49]$_DFF_P_``
-     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[2][54]$_DFF_P_``
+     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[3][26]$_DFF_P_``
+     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[3][53]$_DFF_P_``
    * - 13
      - 145.45
      - 148.33
      - 885
      - yes
-     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[3][54]$_DFF_P_``
-     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[2][56]$_DFF_P_``
+     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[3][41]$_DFF_P_``
+     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[1].u_queue.entries[2][24]$_DFF_P_``
    * - 14
      - 150.83
      - 152.75
      - 885
      - yes
      - ``u_output_port.skid_data[233]$_DFFE_PP_``
-     - ``u_output_port.main_data[221]$_DFFE_PP_``
+     - ``u_output_port.main_data[222]$_DFFE_PP_``
    * - 15
      - 156.88
      - 158.70
      - 886
      - no
-     - ``u_output_port.main_data[212]$_DFFE_PP_``
-     - ``u_output_port.skid_data[210]$_DFFE_PP_``
+     - ``u_packer.head_record[212]$_DFF_P_``
+     - ``u_output_port.main_data[202]$_DFFE_PP_``
 
-The scan shift simulation of the run 6 netlist shifted a random pattern through every chain, with the inversion shown.
+The scan shift simulation runs on the final netlist of each level (``make scan-shift``).
 
 Memories
 --------

@@ -90,3 +90,16 @@ output_ns = [0.0, 5.0]
 # M8 and M9 carry the supply straps and the block's supply pins
 [routing]
 top_supply_layer = "M9"
+
+# the committed hand-off views of the revision against those that make writes
+[[rebuilt]]
+committed = "views/eco2/*.lef"
+built = "build/handoff/eco2/*.lef"
+
+[[rebuilt]]
+committed = "views/eco2/*.lib"
+built = "build/handoff/eco2/*.lib"
+
+[[rebuilt]]
+committed = "views/eco2/*.sdc"
+built = "build/handoff/eco2/*.sdc"
