@@ -9,10 +9,10 @@ eco_default_goal := $(.DEFAULT_GOAL)
 ECO_REVISIONS = eco1 eco2
 ECO_CORES ?= 4
 ECO_BUDGET ?= 300
-# Hold repair of a revision works to 3 ps. The frozen base's worst hold slack is
-# +3.1 ps at FF in its sign-off, so the base's own endpoints take no buffer from
-# the 300-cell budget, and the revision's new links get 3 ps for their route.
-ECO_HOLD_MARGIN ?= 3
+# Hold repair of a revision works to 2 ps. The frozen base's worst hold slack is
+# +2.9 ps at FF, so the base's own endpoints take no buffer from the 300-cell
+# budget, and the revision's new links keep 2 ps for their route.
+ECO_HOLD_MARGIN ?= 2
 ECO_WORK_HOME ?= $(ECO_PROJECT_DIR)/build/flow
 ECO_FROZEN_ODB ?= $(ECO_WORK_HOME)/results/asap7/taveta_dmb/base_eco/6_final.odb
 ECO_FROZEN_DIR = $(patsubst %/,%,$(dir $(abspath $(ECO_FROZEN_ODB))))
