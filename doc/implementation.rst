@@ -273,7 +273,7 @@ ECO round
 
 The last hold and slew misses appear only with the routed wires, so ``flow/eco_repair.tcl`` repairs them on the routed database after the final stage (``make final`` runs it as ``make -f flow/Makefile eco-repair``, at a pinned NUM_CORES). It reads the final database and its SPEF for each corner and removes the fillers. repair_design then works to a 10% slew and capacitance margin and repair_timing to a 5 ps hold margin, with the changed nets estimated from placement and the others keeping their extracted parasitics. An endpoint that repair_timing leaves short (RSZ-0064) gets an HB1xp67 delay cell by insert_buffer, if its setup slack is at least 50 ps. Every unchanged cell is LOCKED around detailed_placement, so only new and resized cells move. The nets whose pins were added, removed, resized or moved lose their wires, and ``flow/eco_route.tcl`` routes them alone against the wires of every other net, which it holds unchanged. A plain detailed_route on the routed database reroutes the whole die from its first iteration (run 7b: 69 minutes an iteration at 37.3 GB) and stopped there on a pin that the round had not touched (DRT-1231).
 
-``flow/eco_route.tcl`` writes the design as DEF and starts a scratch OpenROAD session from it (a session started from the database crashed). The scratch session removes the cells outside a box around the changed nets' pins with a 5 um margin (ECO_ROUTE_MARGIN), shrinks the die to that box and the cells kept, cuts the supply wires to it, and turns every routed net into a special net whose shapes are its wire shapes in the die, so that the router keeps them. It runs pin access, a global route that may go over capacity, and detailed_route without its own pin access, and writes the changed nets' wires as decoded. The main session encodes them into the database again. Before the first scratch session two kinds of held nets are released to the route, since the router cannot move a held wire: those whose M1 or V1 shapes lie on a new or moved cell (the caller lists these cells in ECO_ROUTE_CELLS), and those whose M2 wires cross a signal pin of such a cell and so take its via positions. The changed nets are grouped by tiles of ECO_ROUTE_GROUP_UM (185 um, so two rows), each group routed in a scratch session of its own with the groups before it held. A scratch route stops after 10 iterations (ECO_ROUTE_END_ITER), since a short against a held wire does not go by iterations; in run 8 one such route stayed at 6 M2 shorts from its fifth iteration on.
+``flow/eco_route.tcl`` writes the design as DEF and starts a scratch OpenROAD session from it (a session started from the database crashed). The scratch session removes the cells outside a box around the changed nets' pins with a 5 um margin (ECO_ROUTE_MARGIN), shrinks the die to that box and the cells kept, cuts the supply wires to it, and turns every routed net into a special net whose shapes are its wire shapes in the die, so that the router keeps them. The patches of a wire (RECT in the DEF, such as minimum-area patches) are read from its wire data and kept too, because odb's path iterator leaves them out; without them the route of run 8 put 91 line ends and corners of changed nets within spacing of held patches, which sign-off found (Taveta-DMB runs, run 9). It runs pin access, a global route that may go over capacity, and detailed_route without its own pin access, and writes the changed nets' wires as decoded. The main session encodes them into the database again. Before the first scratch session two kinds of held nets are released to the route, since the router cannot move a held wire: those whose M1 or V1 shapes lie on a new or moved cell (the caller lists these cells in ECO_ROUTE_CELLS), and those whose M2 wires cross a signal pin of such a cell and so take its via positions. The changed nets are grouped by tiles of ECO_ROUTE_GROUP_UM (185 um, so two rows), each group routed in a scratch session of its own with the groups before it held. A scratch route stops after 10 iterations (ECO_ROUTE_END_ITER), since a short against a held wire does not go by iterations; in run 8 one such route stayed at 6 M2 shorts from its fifth iteration on.
 
 Each group's result is checked in a separate session (the router keeps the design of its first check in a session): every changed net has a wire that joins all its pins, every held wire has the same encoding as before the route (length and CRC of its data), no net but those of later groups lacks a wire, the changed nets have no antenna violation, and drt::check_drc around each changed net's pins and wires, in boxes one micron larger, finds no marker on a changed net of a type that it does not also report between held wires alone in the same boxes. drt::check_drc reports end-of-line, spacing and corner markers on wiring that the router finished clean (run 8: 387 in the boxes of one group), so markers of those types on a changed net are listed and do not fail; this is weaker than a clean check, and the sign-off DRC deck on the GDS is what judges them. A held net in a violation with a changed net, in the scratch route or in that check, is released and routed again, at most three sessions a group. The check was seen to fail on a copy with one held wire altered and on one with a changed net cut, in the test that came with the script (117 nets in a 20 x 20 um cluster of run 7b, 26 minutes at 5.0 GB; that build is not kept). On the kit's asap7 example design (gcd) it passed a route of 16 new buffers in four groups, with only the check_drc markers that the example's stock final database also has, where the first version without the release of held pin-access shapes left M1 shorts against the new cells. On a copy of that result with one new buffer moved a micron onto its neighbours, the check failed on 8 markers on changed nets (shorts and minimum area) and 2 open pins. The round then fills, connects the supplies, writes ``6_1_fill.odb`` of the variant base_eco, and the stock final report and GDS follow there. The final database of the base is that of base_eco.
 

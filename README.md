@@ -6,11 +6,15 @@ Taveta-DMB is the displacement micro-map binner of a mobile GPU's tiler. It take
 
 The picture is the stock final database of run 7b, from the flow's final report ([runs/r05_closure.rst](runs/r05_closure.rst), which also has the congestion map).
 
-**Status: not signed off.** Run 7b rebuilt the frozen RTL with the closure changes of the flow (memory clock pins on the tree, a balancing step for gated branches and memories, scan chains ordered by clock leaf, a 20% slew margin) and was routed with no router violation. `signoff run` on its stock final database (commit d9b7bf1) ends SIGNOFF OPEN: 27 checks pass, and hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins over 320 ps at SS) are open, both moved by the detailed route. The own checks pass but one: clock skew is 74.3, 54.1 and 45.8 ps at SS, TT and FF against 100, 80 and 65, and the M7 reserve is read from the routed wires, while the 5,342 hold buffers miss the 4,000 bar. Run 8 rebuilt run 7b on a new machine with the same placement, tree and global route, and routed in 1 h 36 min on 14 threads (3 h 38 min on 8 before); its flow final report gives the same slack. The ECO round now routes only the changed nets against the held wiring of the others (flow/eco_route.tcl, [runs/r06_eco_route.rst](runs/r06_eco_route.rst)); on run 8 it routed the 1,474 changed nets in four scratch sessions, held 84,995 wires unchanged, and wrote base_eco with 449 added cells, whose own extraction shows hold +3.1 ps at FF and no slew violation. base_eco is not yet signed off. The netlist is not frozen, `make signoff` has not run in one piece, and the two late changes are not built on a routed database. The checks that CI runs pass.
+**Status: the base is signed off; the two late changes are not yet.** Run 9 ran the scripted ECO round again on run 8's routed stock final database, with the route of the changed nets now holding the patches of the other nets' wires (commit f8b47d4). `signoff run` on its database base_eco ends SIGNOFF PASS with 29 checks passed: setup +45.2 ps at SS, hold +2.9 ps at FF, no slew violation, no router marker and no DRC error in the checked windows ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)). Run 8's base_eco, routed without those patches, had failed the routing and DRC checks. The netlist is frozen on run 9's base_eco (below). The own checks pass except the hold-buffer bar (5,701 against 4,000). `make signoff` has not run in one piece from a clean checkout.
 
 ## RTL freeze
 
 The RTL was frozen at commit d12926e. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The outline was fixed at the same time: a core of 182.52 x 273.78 um and a die of 184.68 x 277.02 um (die_area_um2 51,160), set by CORE_WIDTH_UM in flow/config.mk.
+
+## Netlist freeze
+
+The netlist was frozen on the database that run 9 wrote with the flow of commit f8b47d4: build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb, the routed stock final database of the base after the scripted ECO round (hold and slew repair, the route of the changed nets alone, fill). `make final` rebuilds it from committed files, through `make synth`, `make floorplan`, `make place`, `make cts` and `make route` at their pinned thread counts (8 threads through global route, 14 for the detailed route and the ECO route). runs/frozen_netlist.sha256 holds the checksum of its netlist 6_final.v, and `make check-freeze` compares a rebuilt netlist with it (`make check-freeze-bad` shows it failing on a changed copy). Run 8 and run 9 wrote the same netlist from the same stock final database. A rebuild from synthesis has not yet been compared with the checksum. The two late changes start from this database (`make eco1`, `make eco2`), and from now on the base changes only for a reason from a report, a review or a failing test.
 
 ## Targets and results
 
