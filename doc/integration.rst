@@ -3,7 +3,7 @@ Taveta-DMB integration
 
 Taveta-DMB is a flat hard block in ASAP7, placed in the tiler between the geometry front end (west) and the memory fabric and command processor (east). It runs on one clock, clk at 937.5 MHz, and takes a 256-bit valid/ready stream at its west edge and sends one at its east edge. Signals use M1 to M7, and M8 and M9 carry only its supply straps, which are its supply pins. A third of the M7 tracks is left free for chip buses that pass over the block.
 
-The behaviour at the ports is specified in the Taveta-DMB interface. Figures marked (run 6) are read from the run 6 final database and its sign-off, and will be replaced by those of the closure run.
+The behaviour at the ports is specified in the Taveta-DMB interface. Figures are read from the frozen database of the base (run 9's base_eco) and its sign-off, except where a table names another run.
 
 Outline
 -------
@@ -169,21 +169,25 @@ A clock mux at the root of the block's tree selects scan_clk while test_mode is 
 
 The block's registers see clk well after its clk pin. The Liberty views carry this as the clock tree path arcs of clk, and the chip's tree must feed the clk pin early by about this much, because the port budgets assume that the neighbour's registers and the block's registers see the same mean clock arrival.
 
-.. list-table:: Insertion delay from the clk pin to the block's registers, rising edge, no derates (run 6)
+.. list-table:: Insertion delay from the clk pin to the flop and memory clock pins, rising edge, no derates (run 9, own clock report)
    :header-rows: 1
 
    * - Corner
      - Earliest (ps)
      - Latest (ps)
+     - Mean (ps)
    * - SS
-     - 231.4
-     - 449.7
+     - 446.0
+     - 521.2
+     - 497.6
    * - TT
-     - 187.0
-     - 345.3
+     - 335.3
+     - 389.4
+     - 371.2
    * - FF
-     - 161.4
-     - 295.0
+     - 273.1
+     - 318.8
+     - 300.5
 
 Reset
 -----
@@ -274,7 +278,7 @@ Supply
      - 10.8
      - first at y 2.82, x 1.08 to 183.60
 
-The chip connects to the M9 straps. The block's static drop limit is 3% of the supply on each rail, counted from its M9 pins, with every memory drawing 2 mW in every cycle. The drops of the levels add, so the chip's grid must deliver the supply at the M9 pins within the chip's own budget less the block's 3%. Run 6 measured 2.52% (17.7 mV) on VDD and 2.44% (17.1 mV) on VSS with the M9 straps as ideal sources, and a power of 137.7 mW in the sustained workload.
+The chip connects to the M9 straps. The block's static drop limit is 3% of the supply on each rail, counted from its M9 pins, with every memory drawing 2 mW in every cycle. The drops of the levels add, so the chip's grid must deliver the supply at the M9 pins within the chip's own budget less the block's 3%. Sign-off of run 9 measured at most 2.52% (17.7 mV) with the M9 straps as ideal sources, and a power of 139.2 mW in the sustained workload.
 
 Reserved M7 stripes
 -------------------
@@ -488,7 +492,7 @@ Views
 
 Each timing model is written in an OpenROAD session of its own with only that corner's Liberty loaded, from the functional constraints without set_driving_cell, because write_timing_model would count the driver of the clock port into every arc. It sets the port delays, loads and derates aside, so its arcs are nominal and the chip's own derates apply to them. The clock-to-output arcs hold the latest arrival only, so a hold check at the chip on the block's outputs reads them late. The outputs are guaranteed by the block's own hold checks against the 0 ps minimum outside delay, not by the model.
 
-The models were checked against the block's own timing in the same conditions (propagated clock, extracted parasitics, no derates, no driving cell, 4 fF on out_valid).
+The models of run 6 were checked against the block's own timing in the same conditions (propagated clock, extracted parasitics, no derates, no driving cell, 4 fF on out_valid). That check has not been repeated on the views of run 9.
 
 .. list-table:: Liberty against the block (run 6, ps)
    :header-rows: 1
@@ -540,13 +544,9 @@ Open points
    * - Item
      - State
    * - database
-     - The views are a trial from run 6. The closure run will replace the database, and the views, pin positions, chains and the figures marked (run 6) with it.
-   * - hold (run 6)
-     - -4.7 ps at FF on 9 scan shift endpoints, to be repaired by an ECO round on the routed database.
-   * - slew (run 6)
-     - 74 pins over 320 ps at SS on the out_ready load-enable tree, to be rebuffered by an ECO round.
-   * - clock skew (run 6)
-     - 211.3 ps at SS over flops and memory clock pins, above the project's own 150 ps bar. It shows in the spread of the clock tree path arcs.
+     - The views of the base are written from run 9's base_eco, the frozen database, which ends SIGNOFF PASS.
+   * - Liberty check
+     - The comparison of the Liberty views with the block's own timing above was made on run 6 and has not been repeated on the views of run 9.
    * - supply pins in the Liberty views
      - write_timing_model lists VDD and VSS as plain input pins of no capacitance, where the LEF has them as supply pins.
    * - clock-to-output arcs

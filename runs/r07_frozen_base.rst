@@ -68,3 +68,83 @@ The first group (1,153 nets) routed clean in one session of 10 iterations, where
      - 0 (worst slack +27.0 ps)
 
 The netlist of run 9's base_eco is byte for byte that of run 8's (sha256 6760fce6...), and so is its scan chain listing, since the repairs were the same and only the route of the changed nets differs.
+
+Sign-off of the frozen base
+---------------------------
+
+With the hold and slew rows taken off the pending list, ``make handoff``, ``make views`` and ``signoff run signoff/taveta_dmb.toml -j 8 --record`` ran on run 9's base_eco. Sign-off took 40.9 minutes at a peak of 12.0 GB and ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 451 s
+   PASS  electrical   13 of 13 items passed, 437 s
+   PASS  routing      6 of 6 items passed, 1736 s
+   PASS  drc          3 of 3 items passed, 2144 s
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 59681 markers lie in 16 rules that stock blocks break too, and are not judged
+   SIGNOFF PASS taveta_dmb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table:: Sign-off by class, run 7b stock final, run 8 base_eco and run 9 base_eco
+   :header-rows: 1
+
+   * - Class
+     - Run 7b stock final
+     - Run 8 base_eco
+     - Run 9 base_eco
+   * - setup at SS, TT and FF (ps)
+     - +47.2, +159.1, +220.9
+     - +45.1, +158.9, +220.5
+     - +45.2, +159.1, +219.4
+   * - hold at SS, TT and FF (ps)
+     - +3.0, +2.1, -6.1 (44 endpoints)
+     - +8.2, +5.9, +3.1
+     - +8.5, +6.1, +2.9
+   * - slew over 320 ps at SS
+     - 44 pins (worst 390.7 ps)
+     - 0
+     - 0
+   * - router markers in the checked tiles
+     - 0
+     - 91, all between a changed and a held net
+     - 0
+   * - DRC deck in 107 of 532 windows
+     - 0
+     - 2 (M4.S.2)
+     - 0
+   * - LVS, IR drop
+     - pass, 2.52%
+     - pass, 2.52%
+     - pass, 2.52% (17.7 mV)
+   * - verdict
+     - SIGNOFF OPEN
+     - SIGNOFF FAIL
+     - SIGNOFF PASS
+
+Port skew is 17.7 ps at SS, clock slew 57.8 ps, power 139.2 mW in the workload, and 87,833 cells are placed. runs/signoff.csv holds the figures of this run.
+
+The netlist is frozen on this database (README, Netlist freeze): runs/frozen_netlist.sha256 holds the checksum of its 6_final.v, and ``make check-freeze`` passes on it.
+
+.. image:: images/run9_routing.png
+   :alt: routing of run 9's base_eco, from the flow's final report
+
+The picture is the flow's final routing image of run 9's base_eco (final_routing.webp.png of its final report), with the placement and tree of run 7b.
+
+Own checks of the frozen base
+-----------------------------
+
+``make -k own-checks`` on run 9's base_eco (9.6 minutes):
+
+.. code-block:: text
+
+   PASS clock-skew SS: 75.2 ps over flops and memories, limit 100 ps
+   PASS clock-skew TT: 54.1 ps over flops and memories, limit 80 ps
+   PASS clock-skew FF: 45.7 ps over flops and memories, limit 65 ps
+   PASS final-slvt: SLVT 7110 of 87833 cells (8.1%), 780 of 12324 um2 (6.3%), at most 35% by count and by area
+   PASS final-m7: 968 of 2886 M7 tracks reserved (33.5%) in 8 stripes, 0 of 3656 signal shapes on M7 inside them (86468 routed nets), at least a third and none
+   PASS final-aspect: die 184.68 x 277.02 um, height over width 1.5000 (core 1.5000), 1.5 within 1% with the long edges west and east
+   MISS hold-buffers 5701 hold buffers, limit below 4000 (scan links 1311, memory inputs 737, output ports 0, other 3653)
+   PASS scan-shift: all 16 chains shift, 950 cycles, seed 1
+   PASS xprop-rtl: in_ready, out_valid and cp_status known in all 64 cycles after a 4-edge reset
+   PASS xprop-netlist: in_ready, out_valid and cp_status known in all 64 cycles after a 4-edge reset
+
+The hold buffers are those of run 8's base_eco, since the netlist is the same: 5,342 from the flow and 359 from the ECO round, over the 4,000 bar of the closure issue. That miss stays on the pending list.
