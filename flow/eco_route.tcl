@@ -1088,6 +1088,14 @@ if { ![env_var_equals ECO_ROUTE_CHECK 1] } {
         set failed [catch { exec env -u ECO_ROUTE_OUTPUT ECO_ROUTE_CHECK=1 ECO_ROUTE_INPUT=$work_dir/copied.odb \
           $openroad -no_init -no_splash -exit -threads $threads $route_script >& $check_log }]
         puts "eco route: check of the copied wires [expr { $failed ? "failed" : "passed" }], log $check_log"
+        # a check session that ends without a verdict (a crash, the memory
+        # killer) stops the round, since its partners are unknown
+        set stream [open $check_log]
+        set check_text [read $stream]
+        close $stream
+        if { $failed && ![string match "*eco route: check failed:*" $check_text] } {
+          error "eco route: the check session of group $group_number ended without a verdict, log $check_log"
+        }
         set sources {}
         foreach report [glob -nocomplain $work_dir/check_drc_*.rpt] {
           lappend sources {*}[violation_sources $report]

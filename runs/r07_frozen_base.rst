@@ -120,6 +120,8 @@ With the hold and slew rows taken off the pending list, ``make handoff``, ``make
      - SIGNOFF FAIL
      - SIGNOFF PASS
 
+Both the DRC deck and the routing check judge a sample of the die (107 of 532 windows for the deck). ``signoff run signoff/taveta_dmb.toml --only drc,routing --seed 2 --out build/signoff/seed2`` drew another sample and passed both (37 minutes, 11.3 GB), with 53,144 markers in rules that stock blocks break too. The rest of the die has not been run through the deck.
+
 Port skew is 17.7 ps at SS, clock slew 57.8 ps, power 139.2 mW in the workload, and 87,833 cells are placed. runs/signoff.csv holds the figures of this run.
 
 The netlist is frozen on this database (README, Netlist freeze): runs/frozen_netlist.sha256 holds the checksum of its 6_final.v, and ``make check-freeze`` passes on it.
