@@ -150,3 +150,39 @@ Own checks of the frozen base
    PASS xprop-netlist: in_ready, out_valid and cp_status known in all 64 cycles after a 4-edge reset
 
 The hold buffers are those of run 8's base_eco, since the netlist is the same: 5,342 from the flow and 359 from the ECO round, over the 4,000 bar of the closure issue. That miss stays on the pending list.
+
+The two late changes on the frozen base
+---------------------------------------
+
+``make eco1 ECO_CORES=4`` and ``make eco2 ECO_CORES=4`` were started side by side from a clean clone of commit f999d56, whose build folder was the link to the cache that holds run 9's base_eco. Both patches were proven equal to their revisions (yosys-abc on 16,841 and 16,893 endpoints) and placed within the 300-cell budget with no existing cell moved:
+
+.. list-table:: Changed cells before the route
+   :header-rows: 1
+
+   * - Revision
+     - After the patch
+     - After slew and hold repair
+     - New flops
+     - Chain lengths
+   * - eco1, early emit
+     - 44 added, 19 removed (63)
+     - 54 added, 19 removed (73)
+     - 4 (early_emit_flop), each after the nearest scan flop on its own clock leaf
+     - 885 to 888, spread 3, allowed 5
+   * - eco2, arbitration aging
+     - 193 added, 30 removed (223)
+     - 199 added, 30 removed (229)
+     - 56 (aged_first, refusal_count, rotation_cycle, aged_ring), each on its own leaf's chain
+     - 885 to 915, spread 30, allowed 57
+
+A first attempt chained each new flop after the nearest scan flop whatever its clock leaf, and repaired hold to 5 ps. The new scan links then missed hold by up to 37.8 ps (eco2, refusal_count[6] SI) and the repair took eco2 to 309 cells, over the budget. With the flop before it on the same leaf and a 2 ps margin, under the base's +2.9 ps, hold repair added no cell to either revision (commits f8b47d4 and f999d56).
+
+Neither revision finished. Routed on 4 threads each, the first group's scratch route took 29 and 40 minutes and ended clean, but the check sessions of both first groups and then eco1's main session (36.7 GB, in its final drt::check_drc) were killed for memory, since two revisions and a sign-off run were on the machine together. The route took a killed check as a failed one with no partners and went on. eco2 reached its final check, which found 2 shorts on changed nets beside the clock leaves clknet_leaf_99 and clknet_leaf_101, in the first group, whose partners had never been released:
+
+.. code-block:: text
+
+   eco route: 42 markers on changed nets (2 failing, 40 of types also on untouched wiring), 873 between other shapes only (...)
+   Error: eco_apply.tcl, 915 eco route: check failed: 2 design rule violations on changed nets
+   make eco2: 6545.76 s, 43618912 kB
+
+A check session that ends without a verdict now stops the round (commit 5f64270). The final check of a revision needs about 40 GB however small the change, because drt::check_drc loads the whole design, so the revisions must run one at a time on this machine. ``make eco1 ECO_CORES=14`` was started again alone at 08:46 UTC, and had not finished when this record was written.
