@@ -116,3 +116,25 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - as run 7b
      - as run 7b
      - r06_eco_route
+   * - 8 base_eco
+     - d12926e (3 lanes, frozen)
+     - ECO round on run 8's stock final database (route of the changed nets without the held patches); sign-off
+     - +45.1 (sign-off, SS)
+     - 0
+     - +8.2 and +3.1 (sign-off, SS and FF), 5,701 hold buffers
+     - 0
+     - SIGNOFF FAIL: 91 router markers and 2 DRC errors (M4.S.2) between changed and held nets
+     - 87,833 placed
+     - 12,324 cells
+     - r07_frozen_base
+   * - 9
+     - d12926e (3 lanes, frozen)
+     - ECO round again with held patches (base_eco, the frozen database); sign-off; revisions patched, not routed to the end
+     - +45.2 (sign-off, SS)
+     - 0
+     - +8.5 and +2.9 (sign-off, SS and FF), 5,701 hold buffers
+     - 0
+     - SIGNOFF PASS, 0 router markers and 0 DRC errors in the sampled windows (two draws)
+     - 87,833 placed
+     - 12,324 cells
+     - r07_frozen_base

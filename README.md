@@ -6,7 +6,7 @@ Taveta-DMB is the displacement micro-map binner of a mobile GPU's tiler. It take
 
 The picture is the stock final database of run 7b, from the flow's final report ([runs/r05_closure.rst](runs/r05_closure.rst), which also has the congestion map).
 
-**Status: the base is signed off; the two late changes are not yet.** Run 9 ran the scripted ECO round again on run 8's routed stock final database, with the route of the changed nets now holding the patches of the other nets' wires (commit f8b47d4). `signoff run` on its database base_eco ends SIGNOFF PASS with 29 checks passed: setup +45.2 ps at SS, hold +2.9 ps at FF, no slew violation, no router marker and no DRC error in the checked windows ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)). Run 8's base_eco, routed without those patches, had failed the routing and DRC checks. The netlist is frozen on run 9's base_eco (below). The own checks pass except the hold-buffer bar (5,701 against 4,000). `make signoff` has not run in one piece from a clean checkout.
+**Status: the base is signed off; the two late changes are not.** Run 9 ran the scripted ECO round again on run 8's routed stock final database, with the route of the changed nets now holding the patches of the other nets' wires (commit f8b47d4). `signoff run` on its database base_eco ends SIGNOFF PASS with 29 checks passed: setup +45.2 ps at SS, hold +2.9 ps at FF, no slew violation, no router marker and no DRC error in the sampled windows, and a second draw of the samples passes too ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)). Run 8's base_eco, routed without those patches, had failed the routing and DRC checks. The netlist is frozen on run 9's base_eco (below). The own checks pass except the hold-buffer bar (5,701 against 4,000). The revisions taveta_dmb-eco1 and taveta_dmb-eco2 were patched within budget but not yet routed to the end, so they have neither a database nor a sign-off, and release 1.0 is not made. `make signoff` has not run in one piece from a clean checkout.
 
 ## RTL freeze
 
@@ -20,28 +20,30 @@ The netlist was frozen on the database that run 9 wrote with the flow of commit 
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| clock | 1066.67 ps (937.5 MHz) at SS 0.63 V 100 C | sign-off setup slack +47.2 ps (SS), +159.1 (TT), +220.9 (FF), out_ready into the output register at each | run 7b stock final, d9b7bf1 |
-| hold | met at SS, TT and FF | sign-off +3.0 and +2.1 ps at SS and TT; -6.1 ps at FF on 44 endpoints (88.5 ps in all), a miss | run 7b stock final, d9b7bf1 |
+| clock | 1066.67 ps (937.5 MHz) at SS 0.63 V 100 C | sign-off setup slack +45.2 ps (SS), +159.1 (TT), +219.4 (FF) | run 9 base_eco, sign-off at a517271 |
+| hold | met at SS, TT and FF | sign-off +8.5, +6.1 and +2.9 ps at SS, TT and FF | run 9 base_eco, a517271 |
 | setup and hold uncertainty | 32 ps and 8 ps | in every SDC, held by the sign-off sdc check | constraints/ |
-| sustained node rate (bench_node_rate_milli) | at least 900 | 966 (lowest lane 950) | sign-off bench check, +test=workload, d9b7bf1 |
+| sustained node rate (bench_node_rate_milli) | at least 900 | 966 (lowest lane 950) | sign-off bench check, +test=workload, a517271 |
 | records per beat | not bounded | 2807 per thousand beats | same run |
-| west, east and sideband port budgets | 427, 533 and 587 ps | met in the sign-off slack check, port skew 17.5 ps at SS | run 7b stock final, d9b7bf1 |
+| west, east and sideband port budgets | 427, 533 and 587 ps | met in the sign-off slack check, port skew 17.7 ps at SS | run 9 base_eco, a517271 |
 | outline | 3:2, long edges west and east, 46% utilization, fixed at RTL freeze | core 182.52 x 273.78 um, die 184.68 x 277.02 um (51,160 um2), height over width 1.5000 | run 7b, sign-off placement and own check-final |
-| signal layers | M1 to M7, a third of M7 kept free | no signal above M7 (sign-off routing); 968 of 2,886 M7 tracks reserved (33.5%); 0 of 3,764 M7 signal shapes in the stripes, read from the routed wires | run 7b, own check-final |
-| cells | about 50,000 planned, 100,000 ceiling | 73,651 synthesized; 95,533 at global route with taps and spares; 87,384 with signal pins in the final database | run 7b, 6861619 |
-| hold buffers | below 4,000 (closure issue) | 5,342 (scan links 1,220, memory inputs 732, other 3,390) on run 7b; 5,701 (1,311, 737, 3,653) on run 8's base_eco after the ECO round; a miss; run 6 had 12,483 | run 7b and run 8, own hold-buffers |
-| SLVT share | at most 35% of cells | 8.1% of cells, 6.4% of their area | run 7b, own check-final |
-| clock skew | 100, 80 and 65 ps at SS, TT and FF over flops and memory pins (specification, Clocks, reset and test) | 74.3, 54.1 and 45.8 ps, insertion 497.0, 370.8 and 300.1 ps | run 7b, own clock-report |
-| clock slew | 60 ps | 58.17 ps at TT | run 7b, sign-off clocks |
-| slew | 320 ps | 44 pins over at SS (worst 390.7 ps), a miss | run 7b stock final, sign-off electrical |
-| scan | 16 chains, none ending on a synchronizer | 16 chains of 885 or 886 flops, every chain shifts a random pattern | run 7b, own scan-shift |
-| control outputs after reset | none unknown (four-state) | none unknown in 64 cycles after a 4-edge reset, RTL and final netlist | run 7b, own xprop |
-| late-change paths | about 100 ps of setup slack at SS (closure issue) | 319.1 to 384.2 ps into the decision, 283.6 ps through the grants, 259.2 ps at the bank addresses | run 7b, own late-paths |
-| power | not bounded | 139.1 mW in the workload at TT | run 7b, sign-off power |
-| static IR drop | 3% per rail, 2 mW per macro | 2.52% (17.7 mV) on VDD | run 7b, sign-off ir |
-| DRC, LVS, antennas | clean | DRC and LVS pass, 0 router violations; the kit has no antenna rules | run 7b, sign-off |
+| signal layers | M1 to M7, a third of M7 kept free | no signal above M7 (sign-off routing); 968 of 2,886 M7 tracks reserved (33.5%); 0 of 3,656 M7 signal shapes in the stripes, read from the routed wires | run 9 base_eco, own check-final |
+| cells | about 50,000 planned, 100,000 ceiling | 73,651 synthesized; 87,833 placed cells in the final database as sign-off counts them | run 9 base_eco, sign-off |
+| hold buffers | below 4,000 (closure issue) | 5,701 (scan links 1,311, memory inputs 737, other 3,653): 5,342 from the flow and 359 from the ECO round; a miss; run 6 had 12,483 | run 9 base_eco, own hold-buffers |
+| SLVT share | at most 35% of cells | 8.1% of cells, 6.3% of their area | run 9 base_eco, own check-final |
+| clock skew | 100, 80 and 65 ps at SS, TT and FF over flops and memory pins (specification, Clocks, reset and test) | 75.2, 54.1 and 45.7 ps, mean insertion 497.6, 371.2 and 300.5 ps | run 9 base_eco, own clock-report |
+| clock slew | 60 ps | 57.8 ps | run 9 base_eco, sign-off clocks |
+| slew | 320 ps | no pin over at SS | run 9 base_eco, sign-off electrical |
+| scan | 16 chains, none ending on a synchronizer | 16 chains of 885 or 886 flops, every chain shifts a random pattern | run 9 base_eco, own scan-shift |
+| control outputs after reset | none unknown (four-state) | none unknown in 64 cycles after a 4-edge reset, RTL and final netlist | run 9 base_eco, own xprop |
+| late-change paths | about 100 ps of setup slack at SS (closure issue) | 319.1 to 384.2 ps into the decision, 283.6 ps through the grants, 259.2 ps at the bank addresses | run 7b, own late-paths (not repeated on run 9, whose placement is the same) |
+| power | not bounded | 139.2 mW in the workload at TT | run 9 base_eco, sign-off power |
+| static IR drop | 3% per rail, 2 mW per macro | 2.52% (17.7 mV) | run 9 base_eco, sign-off ir |
+| DRC, LVS, antennas | clean | DRC, LVS and routing pass, on the sampled windows and tiles and on a second draw (--seed 2); the kit has no antenna rules | run 9 base_eco, sign-off |
 
 Figures that rest on the SRAM macros are estimates, because the macros have only a typical Liberty view.
+
+The two late changes have no figures yet. Their patches fit the 300-cell budget on the frozen database (73 changed cells for taveta_dmb-eco1 and 229 for taveta_dmb-eco2, with no hold buffer and no existing cell moved), but neither revision has a routed database: the first attempt was stopped by the memory killer and, for eco2, by 2 shorts in the route's own check ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)).
 
 ## Layout of the repository
 
@@ -72,14 +74,16 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make cases` | regenerates tests/cases/ from tests/generate_cases.py |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, each from the saved database of the one before; `make -f flow/Makefile redo-global-route` and the other redo targets restart one step |
-| `make signoff` | the whole flow from RTL to GDS, the full `signoff run`, then `make -k own-checks` |
+| `make signoff` | the whole flow from RTL to GDS with the ECO round, the freeze check, both revisions on the frozen database, the hand-off views of all three, the full `signoff run` of each, and the own checks of each |
 | `make own-checks` | the project's own checks on the final database and netlist: clock skew and insertion at SS, TT and FF (clock-report), SLVT share, M7 reserve, outline aspect and utilization (check-final), hold buffers by kind (hold-buffers), the four-state simulation (xprop) and the scan shift simulation (scan-shift); each writes its figure to signoff/pending while it misses. `FINAL_VARIANT=base` runs them on the stock final database |
 | `make own-checks-bad` | each own check on a bad input, passing only if the check fails |
 | `make -f flow/Makefile eco-repair` | the ECO round on the routed database of the base (hold and slew repair, the route of the changed nets alone by flow/eco_route.tcl, fill), into the variant base_eco; `make final` runs it after the stock final stage |
 | `make eco-route-test`, `make eco-route-test-bad` | the ECO route on the platform's asap7 gcd example (new buffers in four groups), and its check failing on a copy with one new buffer moved onto its neighbours |
 | `make late-paths` | setup slack at SS of the paths that the two late changes lengthen, on the final database with its SPEF |
 | `make handoff`, `make views` | the hand-off views of a final database into build/handoff/VARIANT, and the small ones copied to views/VARIANT |
-| `make eco1`, `make eco2` | each late change as an ECO on the frozen routed database of the base (flow/eco.mk): synthesis of the revision, its patch (flow/eco_diff.py), the patch on the database (flow/eco_apply.tcl) and the count of changed cells (flow/eco_count.tcl); not yet run on a routed base |
+| `make eco1`, `make eco2` | each late change as an ECO on the frozen routed database of the base (flow/eco.mk): synthesis of the revision, its patch (flow/eco_diff.py), the patch on the database with hold and slew repair, the route of the changed nets and fill (flow/eco_apply.tcl), and the count of changed cells against the 300-cell budget (flow/eco_count.tcl). Each needs about 40 GB at its final route check, so run them one at a time |
+| `make revision-checks REVISION=eco1` | the own checks on a revision's database, with its misses under its name in signoff/pending, and its scan chains against the base's (every base flop in its base chain and order) |
+| `make check-freeze`, `make check-freeze-bad` | the netlist of base_eco against the checksum recorded at the netlist freeze, and the check failing on a changed copy |
 | `make eco1-*`, `make eco2-*` | models, generated cases, benches, directed runs on the revision and on the base, and trials of the two late changes (doc/eco1.rst, doc/eco2.rst) |
 
 Build results go to build/, which may be a link to a cache folder.
