@@ -307,4 +307,4 @@ The sign-off tool's function checks were run on a scratch configuration of the r
 
 The project's four-state check (``tests/xprop/tb_xprop.v`` with Icarus) passes on the revision's RTL: in_ready, out_valid and cp_status are known in all 64 cycles after a 4-edge reset.
 
-Not run: the gate simulation, equivalence, scan and layout checks of the revision, which need its ECO database.
+Not run: the gate simulation, equivalence, scan and layout checks of the revision, which need its ECO database. On the frozen database of run 9 the patch adds 193 cells and removes 30, and slew repair adds 6 buffers and hold repair none, so 229 cells change and no existing cell moves. The 56 new flops join free-running clock leaves and chains 6 to 11, each after the nearest scan flop on its own leaf. That attempt's route check found 2 shorts beside two clock leaves after its first group's check had been killed for memory, so the revision has no routed database yet (Taveta-DMB runs, run 9).

@@ -512,7 +512,7 @@ The own checks last ran on the stock final database of run 7b, with its extracte
 Status
 ------
 
-Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan order by clock leaf and the memory clock advance to a routed database with 0 router violations. Sign-off of its stock final database passes 27 checks and leaves hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins at SS) open. The ECO round repairs both, but its detailed route reroutes the whole die and did not finish, so the route of the changed nets alone comes next (Taveta-DMB runs, run 7). Run 8 rebuilt run 7b on a new machine with the same placement, tree and global route, routed in 1 h 36 min on 14 threads, and its ECO round, with the route of the changed nets alone, wrote base_eco: 449 added cells, hold +3.1 ps at FF and no slew violation in the round's own extraction, not yet signed off (Taveta-DMB runs, run 8).
+Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan order by clock leaf and the memory clock advance to a routed database with 0 router violations, and run 8 rebuilt it on 14 threads for the detailed route (1 h 36 min). Its stock final database left hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins at SS) to the ECO round. Run 9's ECO round, with the route of the changed nets alone against the held wiring and its patches, wrote base_eco, which ends SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and is the frozen database of the netlist freeze (Taveta-DMB runs, run 9). The figures below are those of run 7b's flow up to the stock final database, which runs 8 and 9 repeated.
 
 .. list-table::
    :header-rows: 1
@@ -534,9 +534,9 @@ Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan ord
    * - detailed route
      - 0 violations after 20,519 in the first iteration
    * - sign-off slack
-     - setup +47.2 ps at SS, hold -6.1 ps at FF on 44 endpoints
+     - setup +47.2 ps at SS, hold -6.1 ps at FF on 44 endpoints on the stock final database; +45.2 ps and +2.9 ps on run 9's base_eco
    * - sign-off slew
-     - 44 pins over 320 ps at SS, worst 390.7 ps
+     - 44 pins over 320 ps at SS, worst 390.7 ps, on the stock final database; none on run 9's base_eco
    * - IR drop and power
      - 2.52% of the supply, 139.1 mW in the workload
    * - run times on 8 threads
