@@ -185,4 +185,4 @@ Neither revision finished. Routed on 4 threads each, the first group's scratch r
    Error: eco_apply.tcl, 915 eco route: check failed: 2 design rule violations on changed nets
    make eco2: 6545.76 s, 43618912 kB
 
-A check session that ends without a verdict now stops the round (commit 5f64270). The final check of a revision needs about 40 GB however small the change, because drt::check_drc loads the whole design, so the revisions must run one at a time on this machine. ``make eco1 ECO_CORES=14`` was started again at 08:46 UTC. Its first group routed clean in 11.5 minutes on 14 threads, but its check session was killed for memory again, because a dry run of ``make revision-checks`` (``make -n``, which still runs the recursive make lines) started the own checks beside it. The new rule then stopped the round with a clear error instead of going on (29 minutes, peak 39.5 GB in the main session). The revisions therefore have no routed database yet, and must be built alone on the machine.
+A check session that ends without a verdict now stops the round (commit 5f64270). The final check of a revision needs about 40 GB however small the change, because drt::check_drc loads the whole design, so the revisions must run one at a time on this machine. ``make eco1 ECO_CORES=14`` was started again at 08:46 UTC. Its first group routed clean in 11.5 minutes on 14 threads, but its check session was killed for memory again, because a dry run of ``make revision-checks`` (``make -n``, which still runs the recursive make lines) started the own checks beside it. The new rule then stopped the round with a clear error instead of going on (29 minutes, 39.5 GB in the killed check session). The revisions therefore have no routed database yet, and must be built alone on the machine.
