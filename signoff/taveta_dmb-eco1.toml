@@ -9,6 +9,39 @@ synth = "build/flow/results/asap7/taveta_dmb/eco1_synth/1_2_yosys.v"
 odb = "build/flow/results/asap7/taveta_dmb/eco1/6_final.odb"
 gds = "build/flow/results/asap7/taveta_dmb/eco1/6_final.gds"
 
+# the revision against the frozen routed database of the base: only the patch's
+# cells may differ
+[frozen]
+start = "build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# printed by flow/frozen_except.py eco1 from its patch: 19 removed cells, 4 added flops
+except = [
+  "_107640_",
+  "_107645_",
+  "_107650_",
+  "_107654_",
+  "_112528_",
+  "_112530_",
+  "_112531_",
+  "_112564_",
+  "_112745_",
+  "_114075_",
+  "_114076_",
+  "_114105_",
+  "_114297_",
+  "_115649_",
+  "_115692_",
+  "place7374",
+  "place7393",
+  "place7394",
+  "place7396",
+  "u_decoder.early_emit_flop[0]$_SDFFE_PN0P_",
+  "u_decoder.early_emit_flop[1]$_SDFFE_PN0P_",
+  "u_decoder.early_emit_flop[2]$_SDFFE_PN0P_",
+  "u_decoder.early_emit_flop[3]$_SDFFE_PN0P_",
+]
+reason = "the patch sweeps these base cells, whose logic the revision replaces, and adds these early-emit flops on existing clock leaves; no other start cell moves"
+
 # the early-emit runs, beside the base runs of the design's bench
 [[extra_bench]]
 top = "tb_taveta_dmb"

@@ -9,6 +9,102 @@ synth = "build/flow/results/asap7/taveta_dmb/eco2_synth/1_2_yosys.v"
 odb = "build/flow/results/asap7/taveta_dmb/eco2/6_final.odb"
 gds = "build/flow/results/asap7/taveta_dmb/eco2/6_final.gds"
 
+# the revision against the frozen routed database of the base: only the patch's
+# cells may differ
+[frozen]
+start = "build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# printed by flow/frozen_except.py eco2 from its patch: 30 removed cells, 56 added flops
+except = [
+  "_103456_",
+  "_103458_",
+  "_103530_",
+  "_103580_",
+  "_103583_",
+  "_103626_",
+  "_103629_",
+  "_103676_",
+  "_103677_",
+  "_103722_",
+  "_103761_",
+  "_103803_",
+  "_109061_",
+  "_109062_",
+  "_109063_",
+  "_109064_",
+  "_109065_",
+  "_109066_",
+  "_109067_",
+  "_109068_",
+  "_109069_",
+  "_109075_",
+  "_109168_",
+  "_109181_",
+  "_109182_",
+  "_109183_",
+  "_109184_",
+  "_109185_",
+  "_109186_",
+  "place10112",
+  "u_bank_crossbar.aged_first[0]$_SDFFE_PN1P_",
+  "u_bank_crossbar.aged_first[1]$_SDFFE_PN1P_",
+  "u_bank_crossbar.aged_first[2]$_SDFFE_PN1P_",
+  "u_bank_crossbar.refusal_count[0]$_SDFFE_PP0P_",
+  "u_bank_crossbar.refusal_count[10]$_SDFFE_PP0P_",
+  "u_bank_crossbar.refusal_count[11]$_SDFFE_PP0P_",
+  "u_bank_crossbar.refusal_count[1]$_SDFFE_PP0P_",
+  "u_bank_crossbar.refusal_count[2]$_SDFFE_PP0P_",
+  "u_bank_crossbar.refusal_count[3]$_SDFFE_PP0P_",
+  "u_bank_crossbar.refusal_count[4]$_SDFFE_PP0P_",
+  "u_bank_crossbar.refusal_count[5]$_SDFFE_PP0P_",
+  "u_bank_crossbar.refusal_count[6]$_SDFFE_PP0P_",
+  "u_bank_crossbar.refusal_count[7]$_SDFFE_PP0P_",
+  "u_bank_crossbar.refusal_count[8]$_SDFFE_PP0P_",
+  "u_bank_crossbar.refusal_count[9]$_SDFFE_PP0P_",
+  "u_bank_crossbar.rotation_cycle[0]$_SDFF_PP0_",
+  "u_bank_crossbar.rotation_cycle[1]$_SDFF_PP0_",
+  "u_bank_crossbar.rotation_cycle[2]$_SDFF_PP0_",
+  "u_bank_crossbar.rotation_cycle[3]$_SDFF_PP0_",
+  "u_bank_crossbar.rotation_cycle[4]$_SDFF_PP0_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[0]$_DFF_P_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[10]$_DFF_P_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[11]$_DFF_P_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[1]$_DFF_P_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[2]$_DFF_P_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[3]$_DFF_P_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[4]$_DFF_P_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[5]$_DFF_P_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[6]$_DFF_P_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[7]$_DFF_P_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[8]$_DFF_P_",
+  "u_lane_gen[0].u_lane.u_evaluator.aged_ring[9]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[0]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[10]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[11]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[1]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[2]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[3]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[4]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[5]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[6]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[7]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[8]$_DFF_P_",
+  "u_lane_gen[1].u_lane.u_evaluator.aged_ring[9]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[0]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[10]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[11]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[1]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[2]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[3]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[4]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[5]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[6]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[7]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[8]$_DFF_P_",
+  "u_lane_gen[2].u_lane.u_evaluator.aged_ring[9]$_DFF_P_",
+]
+reason = "the patch sweeps these base cells, whose logic the revision replaces, and adds the aging flops (aged_first, refusal_count, rotation_cycle, aged_ring) on existing clock leaves; no other start cell moves"
+
 # the aging runs through the top ports, with the arbitration monitor of tb_eco2
 [[extra_bench]]
 top = "tb_eco2"
