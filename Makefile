@@ -83,7 +83,7 @@ OWN = build/scripts
 PENDING = signoff/pending
 OPENROAD = timeout 1800 openroad -exit -no_splash -threads 2
 
-.PHONY: own-checks clock-report check-final hold-buffers xprop scan-shift late-paths
+.PHONY: own-checks clock-report check-final hold-buffers xprop scan-shift late-paths path-detail
 .PHONY: own-checks-bad clock-report-bad check-final-bad check-final-m7-bad hold-buffers-bad xprop-bad scan-shift-bad
 own-checks: clock-report check-final hold-buffers xprop scan-shift
 own-checks-bad: clock-report-bad check-final-bad check-final-m7-bad hold-buffers-bad xprop-bad scan-shift-bad
@@ -143,6 +143,16 @@ late-paths:
 	  $(OPENROAD) flow/late_paths.tcl > $(OWN)/late/late_paths.log 2>&1 && status=0 || status=$$?; \
 	grep -E '^(late|FAIL|worst)' $(OWN)/late/late_paths.log; \
 	exit $$status
+
+# the worst setup path at SS into each endpoint of DETAIL_TO, stage by stage with
+# each cell's place and its distance from the stage before
+DETAIL_TO ?=
+path-detail:
+	test -n '$(DETAIL_TO)' || { echo "path-detail: give DETAIL_TO, endpoint pins with brackets escaped"; exit 1; }
+	mkdir -p $(OWN)/detail
+	PLATFORM_DIR=$(PLATFORM_DIR) DETAIL_ODB=$(FINAL_ODB) DETAIL_SDC=constraints/taveta_dmb_func.sdc \
+	  DETAIL_TO='$(DETAIL_TO)' $(OPENROAD) flow/path_detail.tcl > $(OWN)/detail/path_detail.log 2>&1
+	grep -v '^\[' $(OWN)/detail/path_detail.log
 
 # SLVT share, M7 reserve and outline of the final database
 FINAL_KEYS = final-slvt,final-m7,final-aspect

@@ -456,7 +456,7 @@ The block holds 18 memories (three fakeram7_64x256 triangle stores, three fakere
 Views
 -----
 
-``make handoff`` writes the views from a final database into ``build/handoff/VARIANT``. FINAL_ODB names the database (by default the flow's ``6_final.odb`` of the base), and its SPEF, netlist and GDS are taken from beside it. VARIANT names the revision (base, eco1 or eco2). ``make views`` then copies the small views into ``views/VARIANT``, where they are committed, and sign-off holds the committed copies of the base to the build. The LEF, Liberty and SDC views start with a line that says that they are generated.
+``make handoff`` writes the views from a final database into ``build/handoff/VARIANT``. FINAL_ODB names the database (by default the flow's ``6_final.odb`` of the base), and its SPEF, netlist and GDS are taken from beside it. VARIANT names the revision (base, eco1 or eco2). ``make views`` then copies the small views into ``views/VARIANT``, where they are committed, and sign-off holds the committed copies to the build ([[rebuilt]] in each configuration). The LEF, Liberty and SDC views start with a line that says that they are generated.
 
 .. list-table::
    :header-rows: 1
@@ -556,4 +556,4 @@ Open points
    * - constraints
      - Both SDC views source the sign-off helper that provides at_mean_arrival, so a chip flow that reads them needs that helper or the budgets written against its own clock.
    * - late changes
-     - The early emit and arbitration aging revisions get their own views from ``make handoff VARIANT=eco1`` and ``VARIANT=eco2`` on their databases. Their ports, pins and stripes stay as in the base.
+     - The early emit and arbitration aging revisions get their own views from ``make handoff VARIANT=eco1`` and ``VARIANT=eco2`` on their databases, committed in views/eco1 and views/eco2 from run 10. Their ports, pins and stripes stay as in the base (sign-off's frozen check, run 10). Neither revision is signed off: both miss setup at SS and the slew limit (Taveta-DMB runs, run 10), so their Liberty views carry arcs of a database that fails timing and are not for a chip's sign-off.

@@ -138,3 +138,14 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 87,833 placed
      - 12,324 cells
      - r07_frozen_base
+   * - 10
+     - d12926e base; eco/eco1 and eco/eco2
+     - both revisions on the frozen database (make eco1, make eco2), hand-off views, sign-off of each
+     - -575.1 (eco1) and -397.2 (eco2), sign-off, SS
+     - -25.54 ns (eco1) and -4.06 ns (eco2)
+     - eco1 +7.8 and +3.4, eco2 +8.5 and +1.4 (sign-off, SS and FF)
+     - 0
+     - SIGNOFF FAIL on both (setup at SS, slew; eco2 also mutants, which passes since its bench change); 0 router markers and 0 DRC errors in the sampled windows
+     - 73 and 229 changed cells of 300
+     - 12,332 and 12,360 cells
+     - r08_revisions

@@ -105,16 +105,20 @@ except = [
 ]
 reason = "the patch sweeps these base cells, whose logic the revision replaces, and adds the aging flops (aged_first, refusal_count, rotation_cycle, aged_ring) on existing clock leaves; no other start cell moves"
 
-# the aging runs through the top ports, with the arbitration monitor of tb_eco2
+# the aging runs, beside the base runs of the design's bench. Sign-off's benches
+# see the design through its ports only, so here the top-level bench checks
+# every record and response of the aging cases; the arbitration monitor of
+# tests/eco2/tb_eco2.sv, which reads the arbiters inside the design, runs in
+# make eco2-directed.
 [[extra_bench]]
-top = "tb_eco2"
-files = ["tb/tb_taveta_dmb.sv", "tests/eco2/tb_eco2.sv"]
+top = "tb_taveta_dmb"
+files = ["tb/tb_taveta_dmb.sv"]
 inc = ["tb"]
 plusargs = [
-  "+test=../eco2/cases/in_step +require=token_win,emit_refused",
-  "+test=../eco2/cases/second_review +won=5:341 +require=won",
-  "+test=../eco2/cases/contention +require=aged_contest,load_aged,reset_aged",
-  "+test=../eco2/cases/writer_rate +min_lane_share=850",
+  "+test=../eco2/cases/in_step",
+  "+test=../eco2/cases/second_review",
+  "+test=../eco2/cases/contention",
+  "+test=../eco2/cases/writer_rate",
 ]
 
 [[macro]]

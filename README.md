@@ -6,7 +6,7 @@ Taveta-DMB is the displacement micro-map binner of a mobile GPU's tiler. It take
 
 The picture is the stock final database of run 7b, from the flow's final report ([runs/r05_closure.rst](runs/r05_closure.rst), which also has the congestion map).
 
-**Status: the base is signed off; the two late changes are not.** Run 9 ran the scripted ECO round again on run 8's routed stock final database, with the route of the changed nets now holding the patches of the other nets' wires (commit f8b47d4). `signoff run` on its database base_eco ends SIGNOFF PASS with 29 checks passed: setup +45.2 ps at SS, hold +2.9 ps at FF, no slew violation, no router marker and no DRC error in the sampled windows, and a second draw of the samples passes too ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)). Run 8's base_eco, routed without those patches, had failed the routing and DRC checks. The netlist is frozen on run 9's base_eco (below). The own checks pass except the hold-buffer bar (5,701 against 4,000). The revisions taveta_dmb-eco1 and taveta_dmb-eco2 were patched within budget but not yet routed to the end, so they have neither a database nor a sign-off, and release 1.0 is not made. `make signoff` has not run in one piece from a clean checkout.
+**Status: the base is signed off; the two late changes are routed but not signed off.** Run 9 ran the scripted ECO round again on run 8's routed stock final database, with the route of the changed nets now holding the patches of the other nets' wires (commit f8b47d4). `signoff run` on its database base_eco ends SIGNOFF PASS with 29 checks passed: setup +45.2 ps at SS, hold +2.9 ps at FF, no slew violation, no router marker and no DRC error in the sampled windows, and a second draw of the samples passes too ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)). The netlist is frozen on run 9's base_eco (below). The own checks pass except the hold-buffer bar (5,701 against 4,000). Run 10 built both revisions on the frozen database within the 300-cell budget (73 changed cells for taveta_dmb-eco1, 229 for taveta_dmb-eco2, no existing cell moved), and both end SIGNOFF FAIL on setup at SS (-575.1 and -397.2 ps) and on slew, with every other check passing but eco2's mutants, whose bench has since been changed ([runs/r08_revisions.rst](runs/r08_revisions.rst)). Release 1.0 is not made. `make signoff` has not run in one piece from a clean checkout.
 
 ## RTL freeze
 
@@ -43,7 +43,21 @@ The netlist was frozen on the database that run 9 wrote with the flow of commit 
 
 Figures that rest on the SRAM macros are estimates, because the macros have only a typical Liberty view.
 
-The two late changes have no figures yet. Their patches fit the 300-cell budget on the frozen database (73 changed cells for taveta_dmb-eco1 and 229 for taveta_dmb-eco2, with no hold buffer and no existing cell moved), but neither revision has a routed database: the first attempt was stopped by the memory killer and, for eco2, by 2 shorts in the route's own check ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)).
+The two late changes are not signed off. Run 10 (sign-off of each revision's database, [runs/r08_revisions.rst](runs/r08_revisions.rst)):
+
+| Target | taveta_dmb-eco1 | taveta_dmb-eco2 |
+|---|---|---|
+| cells changed against the frozen database (at most 300) | 73: 54 added, 19 removed, none resized or moved | 229: 199 added, 30 removed, none resized or moved |
+| new flops | 4, on two existing clock leaves, in chains 8 and 10 | 56, on 17 existing clock leaves, in chains 6 to 11 |
+| setup at SS, TT and FF | -575.1, -167.0 and +66.6 ps: a miss, from the early-emit field through the decision of lane 2 | -397.2, +49.4 and +218.4 ps: a miss, from the request flops through the aging select into refusal_count |
+| hold at SS, TT and FF | +7.8, +5.6 and +3.4 ps | +8.5, +7.1 and +1.4 ps |
+| slew at SS | a miss: 7 pins over 320 ps (worst 531.5 ps on one reconnected net) | a miss: 38 scan-enable pins of new flops over (worst 363.1 ps) |
+| bench_node_rate_milli (at least 900) | 966 | 969 |
+| routing, DRC, LVS, equivalence, frozen | pass | pass |
+| power and IR drop | 139.2 mW, 2.52% | 139.8 mW, 2.54% |
+| verdict | SIGNOFF FAIL | SIGNOFF FAIL |
+
+The causes, from the path reports, are in the run record: the patch's gates and spares stand far from the cells that they connect and the ECO round repairs no setup (eco1), the aging logic is too deep for one cycle at SS (eco2), and the slew repair read the frozen database's parasitics for the changed nets (both).
 
 ## Layout of the repository
 
@@ -80,6 +94,7 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make -f flow/Makefile eco-repair` | the ECO round on the routed database of the base (hold and slew repair, the route of the changed nets alone by flow/eco_route.tcl, fill), into the variant base_eco; `make final` runs it after the stock final stage |
 | `make eco-route-test`, `make eco-route-test-bad` | the ECO route on the platform's asap7 gcd example (new buffers in four groups), and its check failing on a copy with one new buffer moved onto its neighbours |
 | `make late-paths` | setup slack at SS of the paths that the two late changes lengthen, on the final database with its SPEF |
+| `make path-detail DETAIL_TO='u_lane_gen\[2\].u_lane.u_evaluator.pass_count\[14\]$$_SDFFE_PN0P_/D'` | the worst setup path at SS into each given endpoint, stage by stage with each cell's place and its distance from the stage before (flow/path_detail.tcl) |
 | `make handoff`, `make views` | the hand-off views of a final database into build/handoff/VARIANT, and the small ones copied to views/VARIANT |
 | `make eco1`, `make eco2` | each late change as an ECO on the frozen routed database of the base (flow/eco.mk): synthesis of the revision, its patch (flow/eco_diff.py), the patch on the database with hold and slew repair, the route of the changed nets and fill (flow/eco_apply.tcl), and the count of changed cells against the 300-cell budget (flow/eco_count.tcl). Each needs about 40 GB at its final route check, so run them one at a time |
 | `make revision-checks REVISION=eco1` | the own checks on a revision's database, with its misses under its name in signoff/pending, and its scan chains against the base's (every base flop in its base chain and order) |
