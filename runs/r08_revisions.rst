@@ -26,7 +26,7 @@ The ECO runs
      - 199 added, 30 removed, 0 resized, 0 moved: 229 of 300
    * - new flops, clock leaves and chains
      - 4 early_emit_flop on clknet_leaf_213 and clknet_leaf_327, in chains 10 and 8
-     - 56 (aged_first 3, refusal_count 12, rotation_cycle 5, aged_ring 36) on 17 leaves, 27 of them on clknet_leaf_104; chains 6 to 11 grow to 892, 915, 898, 886, 889 and 887 flops (spread 30, allowed 57)
+     - 56 (aged_first 3, refusal_count 12, rotation_cycle 5, aged_ring 36) on 17 leaves, 25 of them on clknet_leaf_104; chains 6 to 11 grow to 892, 915, 898, 886, 889 and 887 flops (spread 30, allowed 57)
    * - route of the changed nets (flow/eco_route.tcl, 14 threads)
      - 320 nets in 2 groups. Group 1: 625 s, its check found net7496 against a changed net, which was released and routed again (744 s), then clean. Group 2: 586 s, net18599 released, 471 s, clean
      - 651 nets in 2 groups. Group 1: 828 s, 2 held nets released, 845 s, clean. Group 2: 493 s, 4 held nets released, 352 s, clean; 660 changed nets at the end, none unrouted
@@ -106,11 +106,11 @@ Causes
 
 **eco1, setup.** ``make path-detail`` (flow/path_detail.tcl, new in this run) lists each stage of the worst path with its cell's place. The path leaves the field's flop in the decoder at (103.5, 133.9) um and reaches lane 2's pass_count near (140, 227) um, but on the way it goes to a spare AO22 at (110.8, 20.5), back to a new OA221 at (102.4, 101.0), down to base cells near (110, 55), up to (126.3, 135.8), down to the base inverter _115881_ at (123.4, 62.9), and up to the new OR2 eco1_c198 at (139.2, 198.2), which drives 18 loads. About 700 um of Manhattan distance lie between the stages, and the stages at the long hops (the wire into each pin and the slow output of each cell that drives one) take about 740 ps of the 1.52 ns from the field's clock pin to the endpoint. The patch engine reused base gates where they stand and took spare gates up to 80 um from the cells that they connect, and the ECO round has no setup repair, so nothing weighed the path. Lane 2's decision from straddle9 (-132.9 ps) runs through the same eco1_c198 and fails for the same reason. eco1_c198 is the OR of lane 2's refine_pass and the base net _058585_, whose driver _115881_ stands at (123.4, 62.9) um in the frozen placement, and the ECO placed it between the two; the net from _115881_ to it is 151 um of unbuffered wire from an INVx1.
 
-**eco1, slew.** The 7 pins over the limit are the same net's: the base inverter _115881_ (INVx1) now drives eco1_c198 151 um away. The ECO round repaired slew with the frozen database's SPEF, which has the old parasitics of a reconnected net and none for a new one, so repair_design did not see the new wire.
+**eco1, slew.** The 7 pins over the limit are the same net's: the base inverter _115881_ (INVx1) now drives eco1_c198 151 um away. The ECO round repairs slew before the route, with the changed nets estimated from their placement (est::set_parasitics_src placement in flow/eco_apply.tcl) and the others taken from the frozen database's SPEF. That estimate did not show the slew that the routed net has, and the round times nothing after the route: the flow's final report of eco1 printed -575.1 ps of setup at SS, and make eco1 went on to its count and passed. Why the estimate fell short of the routed net was not looked into.
 
 **eco2, setup.** The worst path runs from a lane's request_word through the aged-first select, the base priority chain, the grant and the refusal count's next state: about 24 cell stages, each 15 to 113 ps, from 0.69 ns to 1.88 ns, and its picture stays within about 60 um. It is logic depth, not wire. The revision's trial (doc/eco2.rst) had estimated 210 ps of slack at grant_stage1 from a synthesis and the base database, and it did not time refusal_count, whose next state takes the grant of the same cycle.
 
-**eco2, slew.** The 38 pins over are the SE pins of new flops, 27 of them on clknet_leaf_104 beside the bank crossbar, joined to an existing scan-enable net. The cause is the one of eco1's slew: the repair read the old parasitics of that net.
+**eco2, slew.** The 38 pins over lie on one branch of the scan-enable tree beside the bank crossbar: the SE pins of 25 new flops (aged_first, refusal_count[11] and 21 of the aged_ring flops, all on clknet_leaf_104), the SE pins of 10 base flops on the same branch, and 3 pins of its buffers. The cause is the one of eco1's slew: the repair before the route did not see it, and nothing repairs after the route.
 
 **eco2, mutants.** tests/eco2/tb_eco2.sv reads signals inside the design (tb.dut.u_bank_crossbar...), which sign-off's benches may not (signoff help function, bench), and the mutants check builds its benches on a flattened design, where those names do not exist. The revision's [[extra_bench]] now runs the four aging cases on the top-level bench (tb/tb_taveta_dmb.sv), which checks every record and response through the ports; the arbitration monitor stays in ``make eco2-directed``. ``signoff run signoff/taveta_dmb-eco2.toml --only bench,mutants,coverage`` then passes (bench 16 of 16, mutants 2 of 2, coverage 3 of 3).
 
@@ -129,7 +129,7 @@ What comes next
 
 Each revision needs another ``make ecoN`` and sign-off once its cause is fixed. None of the following was written or run in run 10.
 
-- In the ECO round: after the patch and its legalization, time the changed nets with parasitics of their new placement (global route of the changed nets, or a second repair round on the routed revision with its own SPEF, as the base's ECO round does), and repair setup as well as slew and hold, with the cells counted against the 300-cell budget.
+- In the ECO round: a repair round on the routed revision with its own SPEF, as the base's ECO round does (make final, base_eco), repairing setup as well as slew and hold, with its cells counted against the 300-cell budget; and make ecoN failing when the revision's final timing misses, instead of going on to the count.
 - In the patch engine: take a spare gate or keep a base gate only near the cells that it connects, and place every new gate beside its loads and drivers.
 - eco1: the field changes only while every lane is empty (doc/eco1.rst, Configuration), so a path from early_emit_flop into the lanes could take two cycles. That needs an assertion in a bench that every lane is empty in the cycle of a change and the next, and a written reason in the revision's SDC. A copy of the field in each lane is the other choice. Neither has been decided.
 - eco2: the loop from the request flops to grant_stage1 and refusal_count is too deep for one cycle at SS. The aging rule needs a structure with fewer levels (the refusal count from the registered grant, or the aged-first select a cycle earlier), written first into the specification and the model.

@@ -51,13 +51,13 @@ The two late changes are not signed off. Run 10 (sign-off of each revision's dat
 | new flops | 4, on two existing clock leaves, in chains 8 and 10 | 56, on 17 existing clock leaves, in chains 6 to 11 |
 | setup at SS, TT and FF | -575.1, -167.0 and +66.6 ps: a miss, from the early-emit field through the decision of lane 2 | -397.2, +49.4 and +218.4 ps: a miss, from the request flops through the aging select into refusal_count |
 | hold at SS, TT and FF | +7.8, +5.6 and +3.4 ps | +8.5, +7.1 and +1.4 ps |
-| slew at SS | a miss: 7 pins over 320 ps (worst 531.5 ps on one reconnected net) | a miss: 38 scan-enable pins of new flops over (worst 363.1 ps) |
+| slew at SS | a miss: 7 pins over 320 ps (worst 531.5 ps on one reconnected net) | a miss: 38 pins of one scan-enable branch over 320 ps, 25 of them new flops' (worst 363.1 ps) |
 | bench_node_rate_milli (at least 900) | 966 | 969 |
 | routing, DRC, LVS, equivalence, frozen | pass | pass |
 | power and IR drop | 139.2 mW, 2.52% | 139.8 mW, 2.54% |
 | verdict | SIGNOFF FAIL | SIGNOFF FAIL |
 
-The causes, from the path reports, are in the run record: the patch's gates and spares stand far from the cells that they connect and the ECO round repairs no setup (eco1), the aging logic is too deep for one cycle at SS (eco2), and the slew repair read the frozen database's parasitics for the changed nets (both).
+The causes, from the path reports, are in the run record: the patch's gates and spares stand far from the cells that they connect and the ECO round repairs no setup (eco1), the aging logic is too deep for one cycle at SS (eco2), and slew is repaired only before the route, where the changed nets' estimate did not show what the routed nets have (both).
 
 ## Layout of the repository
 
