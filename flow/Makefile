@@ -57,6 +57,19 @@ redo-fill:
 ECO_BASE_VARIANT ?= base
 ECO_VARIANT ?= base_eco
 
+# a repair trial on the routed database of TRIAL_BASE_VARIANT (flow/repair_trial.tcl):
+# slew and setup repair without a route, with nothing written
+TRIAL_BASE_VARIANT ?= eco1
+.PHONY: repair-trial do-repair-trial
+repair-trial:
+	$(MAKE) -f $(FLOW_DIR)/Makefile FLOW_VARIANT=$(TRIAL_BASE_VARIANT)_trial \
+	  ECO_BASE_DIR=$(WORK_HOME)/results/asap7/taveta_dmb/$(TRIAL_BASE_VARIANT) do-repair-trial
+
+do-repair-trial:
+	mkdir -p $(foreach folder,logs reports objects results,$(WORK_HOME)/$(folder)/asap7/taveta_dmb/$(FLOW_VARIANT))
+	ECO_BASE_DIR=$(ECO_BASE_DIR) /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+	  $(call ORFS_RUN,$(FLOW_DIR)/repair_trial.tcl) 2>&1 | tee $(WORK_HOME)/logs/asap7/taveta_dmb/$(FLOW_VARIANT)/repair_trial.log
+
 .PHONY: eco-repair do-eco-repair
 eco-repair:
 	test "$(ECO_VARIANT)" != "$(ECO_BASE_VARIANT)"

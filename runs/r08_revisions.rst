@@ -124,12 +124,46 @@ The flow's final report of eco1 draws its worst path (launch in cyan, signal in 
 
 eco2's worst path stays near the bank crossbar.
 
+Repair trials on the routed revisions
+-------------------------------------
+
+After the sign-offs, ``make -f flow/Makefile repair-trial TRIAL_BASE_VARIANT=ecoN NUM_CORES=4`` (flow/repair_trial.tcl, new in this run) read each routed revision with its own SPEF and ran repair_design (10% slew margin) and then repair_timing -setup, with the nets that the repairs change estimated from their placement, as in the ECO rounds. It routes nothing and writes no database, so its figures only say whether a repair round on the routed revision is worth a route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - eco1
+     - eco2
+   * - before (the signed-off figures)
+     - setup -575.1 ps at SS, +66.6 at FF; 7 slew violations
+     - setup -397.2 ps at SS, +219.3 at FF; 38 slew violations
+   * - slew repair
+     - 4 buffers in 3 nets, 2 cells resized; no slew violation; setup -464.2 ps at SS
+     - 4 buffers in 3 nets, 1 cell resized; no slew violation; setup -397.2 ps at SS
+   * - setup repair (repair_timing -setup, no margin)
+     - 93 endpoints repaired: 16 buffers inserted, 2 removed, 95 instances resized (34 larger, 61 to another threshold voltage), pins swapped on 11; setup +6.2 ps at SS and +220.4 at FF
+     - 19 endpoints repaired: 32 buffers inserted, 72 instances resized (25 larger, 47 to another threshold voltage), pins swapped on 5; setup +0.3 ps at SS and +219.3 at FF
+   * - cells against the routed revision
+     - 18 added, 53 resized
+     - 36 added, 49 resized
+   * - hold (placement estimate of the changed nets)
+     - +7.8 ps at SS, +3.4 at FF, unchanged
+     - +8.5 ps at SS, +1.4 at FF, unchanged
+   * - time and memory
+     - 9.6 min, 3.4 GB
+     - 5.9 min, 3.4 GB
+
+Both revisions reach met setup at SS in the trial, eco2 by 0.3 ps only. With the 73 and 229 cells of the patch, the trial's cells bring eco1 to at most 144 and eco2 to at most 314 counted changes, if every resized instance is a base cell, so eco2 would pass the budget unless fewer cells are resized or buffered. A routed result can differ from the trial's, since the trial saw the new nets only by their placement, and that estimate is the one that missed eco1's slew before.
+
+The trial's setup repair changes the masters of base cells. A change of threshold voltage keeps the footprint, but a larger size does not, and its legalization would move neighbours, which the frozen placement does not allow without exceptions; both count against the 300-cell budget.
+
 What comes next
 ---------------
 
-Each revision needs another ``make ecoN`` and sign-off once its cause is fixed. None of the following was written or run in run 10.
+Each revision needs another ``make ecoN`` and sign-off once its cause is fixed. Apart from the repair trials above, none of the following was written or run in run 10.
 
-- In the ECO round: a repair round on the routed revision with its own SPEF, as the base's ECO round does (make final, base_eco), repairing setup as well as slew and hold, with its cells counted against the 300-cell budget; and make ecoN failing when the revision's final timing misses, instead of going on to the count.
+- In the ECO round: a repair round on the routed revision with its own SPEF, as the base's ECO round does (make final, base_eco), repairing setup as well as slew and hold with a setup margin, with its cells counted against the 300-cell budget, followed by the route of the changed nets; and make ecoN failing when the revision's final timing misses, instead of going on to the count. The trials above say that this may close both revisions.
 - In the patch engine: take a spare gate or keep a base gate only near the cells that it connects, and place every new gate beside its loads and drivers.
-- eco1: the field changes only while every lane is empty (doc/eco1.rst, Configuration), so a path from early_emit_flop into the lanes could take two cycles. That needs an assertion in a bench that every lane is empty in the cycle of a change and the next, and a written reason in the revision's SDC. A copy of the field in each lane is the other choice. Neither has been decided.
-- eco2: the loop from the request flops to grant_stage1 and refusal_count is too deep for one cycle at SS. The aging rule needs a structure with fewer levels (the refusal count from the registered grant, or the aged-first select a cycle earlier), written first into the specification and the model.
+- eco1: if the repair round does not close it, the field changes only while every lane is empty (doc/eco1.rst, Configuration; the decoder takes a configuration packet only with every lane idle and the distributor empty), so a path from early_emit_flop into the lanes could take two cycles. That needs an assertion in a bench that no lane decides in the cycle of a change and the next, and a written reason in the revision's SDC. A copy of the field in each lane is the other choice.
+- eco2: the trial leaves it 0.3 ps above the limit at SS and about 14 cells over the budget if every resized cell counts. If the repair round cannot close it within 300 cells, the aging rule needs a structure with fewer levels (the refusal count from the registered grant, or the aged-first select a cycle earlier), written first into the specification and the model.

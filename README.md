@@ -57,7 +57,7 @@ The two late changes are not signed off. Run 10 (sign-off of each revision's dat
 | power and IR drop | 139.2 mW, 2.52% | 139.8 mW, 2.54% |
 | verdict | SIGNOFF FAIL | SIGNOFF FAIL |
 
-The causes, from the path reports, are in the run record: the patch's gates and spares stand far from the cells that they connect and the ECO round repairs no setup (eco1), the aging logic is too deep for one cycle at SS (eco2), and slew is repaired only before the route, where the changed nets' estimate did not show what the routed nets have (both).
+The causes, from the path reports, are in the run record: the patch's gates and spares stand far from the cells that they connect and the ECO round repairs no setup (eco1), the aging logic is deep (eco2), and slew is repaired only before the route, where the changed nets' estimate did not show what the routed nets have (both). A repair trial on each routed revision, without a route, brought setup at SS to +6.2 ps (eco1) and +0.3 ps (eco2) and cleared the slew violations, with 18 and 36 cells added and 53 and 49 resized (`make -f flow/Makefile repair-trial`); a repair round followed by a route is the next step.
 
 ## Layout of the repository
 
@@ -92,6 +92,7 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make own-checks` | the project's own checks on the final database and netlist: clock skew and insertion at SS, TT and FF (clock-report), SLVT share, M7 reserve, outline aspect and utilization (check-final), hold buffers by kind (hold-buffers), the four-state simulation (xprop) and the scan shift simulation (scan-shift); each writes its figure to signoff/pending while it misses. `FINAL_VARIANT=base` runs them on the stock final database |
 | `make own-checks-bad` | each own check on a bad input, passing only if the check fails |
 | `make -f flow/Makefile eco-repair` | the ECO round on the routed database of the base (hold and slew repair, the route of the changed nets alone by flow/eco_route.tcl, fill), into the variant base_eco; `make final` runs it after the stock final stage |
+| `make -f flow/Makefile repair-trial TRIAL_BASE_VARIANT=eco1` | a repair trial on a routed database with its own SPEF: slew and setup repair, without a route and with nothing written, reporting the slack and the cells that the repairs would add and resize (flow/repair_trial.tcl) |
 | `make eco-route-test`, `make eco-route-test-bad` | the ECO route on the platform's asap7 gcd example (new buffers in four groups), and its check failing on a copy with one new buffer moved onto its neighbours |
 | `make late-paths` | setup slack at SS of the paths that the two late changes lengthen, on the final database with its SPEF |
 | `make path-detail DETAIL_TO='u_lane_gen\[2\].u_lane.u_evaluator.pass_count\[14\]$$_SDFFE_PN0P_/D'` | the worst setup path at SS into each given endpoint, stage by stage with each cell's place and its distance from the stage before (flow/path_detail.tcl) |
