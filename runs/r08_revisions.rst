@@ -108,7 +108,7 @@ Causes
 
 **eco1, slew.** The 7 pins over the limit are the same net's: the base inverter _115881_ (INVx1) now drives eco1_c198 151 um away. The ECO round repairs slew before the route, with the changed nets estimated from their placement (est::set_parasitics_src placement in flow/eco_apply.tcl) and the others taken from the frozen database's SPEF. That estimate did not show the slew that the routed net has, and the round times nothing after the route: the flow's final report of eco1 printed -575.1 ps of setup at SS, and make eco1 went on to its count and passed. Why the estimate fell short of the routed net was not looked into.
 
-**eco2, setup.** The worst path runs from a lane's request_word through the aged-first select, the base priority chain, the grant and the refusal count's next state: about 24 cell stages, each 15 to 113 ps, from 0.69 ns to 1.88 ns, and its picture stays within about 60 um. It is logic depth, not wire. The revision's trial (doc/eco2.rst) had estimated 210 ps of slack at grant_stage1 from a synthesis and the base database, and it did not time refusal_count, whose next state takes the grant of the same cycle.
+**eco2, setup.** The worst path runs from a lane's request_word through the aged-first select, the base priority chain, the grant and the refusal count's next state: about 24 cell stages, each 15 to 113 ps, from 0.69 ns to 1.88 ns, and its picture stays within about 60 um. Depth of logic sets it more than wire does. The revision's trial (doc/eco2.rst) had estimated 210 ps of slack at grant_stage1 from a synthesis and the base database, and it did not time refusal_count, whose next state takes the grant of the same cycle.
 
 **eco2, slew.** The 38 pins over lie on one branch of the scan-enable tree beside the bank crossbar: the SE pins of 25 new flops (aged_first, refusal_count[11] and 21 of the aged_ring flops, all on clknet_leaf_104), the SE pins of 10 base flops on the same branch, and 3 pins of its buffers. The cause is the one of eco1's slew: the repair before the route did not see it, and nothing repairs after the route.
 
@@ -154,7 +154,7 @@ After the sign-offs, ``make -f flow/Makefile repair-trial TRIAL_BASE_VARIANT=eco
      - 9.6 min, 3.4 GB
      - 5.9 min, 3.4 GB
 
-Both revisions reach met setup at SS in the trial, eco2 by 0.3 ps only. With the 73 and 229 cells of the patch, the trial's cells bring eco1 to at most 144 and eco2 to at most 314 counted changes, if every resized instance is a base cell, so eco2 would pass the budget unless fewer cells are resized or buffered. A routed result can differ from the trial's, since the trial saw the new nets only by their placement, and that estimate is the one that missed eco1's slew before.
+Both revisions reach met setup at SS in the trial, eco2 by 0.3 ps only. With the 73 and 229 cells of the patch, the trial's cells bring eco1 to at most 144 and eco2 to at most 314 counted changes, if every resized instance is a base cell, so eco2 would exceed the budget unless fewer cells are resized or buffered. A routed result can differ from the trial's, since the trial saw the new nets only by their placement, and that estimate is the one that missed eco1's slew before.
 
 The trial's setup repair changes the masters of base cells. A change of threshold voltage keeps the footprint, but a larger size does not, and its legalization would move neighbours, which the frozen placement does not allow without exceptions; both count against the 300-cell budget.
 
