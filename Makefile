@@ -50,24 +50,41 @@ early:
 ci: model check-cases function flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(CI_ODB)
 
-# the base from RTL to GDS, the two late changes on its routed database, the
-# hand-off views of all three, then sign-off and the own checks of each, which
-# all run whatever the others give
+# The base from RTL to GDS with the ECO round, the freeze check, its hand-off
+# views, then sign-off and the own checks, which all run whatever the others
+# give. SIGNOFF_ARGS goes to each signoff run (for example -j 7 --record, or
+# --release). The base alone takes about five hours; with both revisions on
+# this machine's memory (make revisions, each revision's rounds one at a
+# time) the whole build takes about twelve, longer than one working session.
 REVISIONS = eco1 eco2
+SIGNOFF_ARGS ?=
 
 signoff: final
-	$(MAKE) check-freeze
-	$(MAKE) handoff
-	for revision in $(REVISIONS); do \
-	  $(MAKE) $$revision && $(MAKE) handoff VARIANT=$$revision FINAL_VARIANT=$$revision; \
-	done
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) check-freeze || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# the two late changes on the frozen database that make final or make signoff
+# wrote, each with its hand-off views, sign-off and own checks, one after the
+# other
+.PHONY: revisions release
+revisions:
+	status=0; \
 	for revision in $(REVISIONS); do \
-	  $(SIGNOFF) run signoff/taveta_dmb-$$revision.toml || status=1; \
+	  { $(MAKE) $$revision && $(MAKE) handoff VARIANT=$$revision FINAL_VARIANT=$$revision \
+	    && $(SIGNOFF) run signoff/taveta_dmb-$$revision.toml $(SIGNOFF_ARGS); } || status=1; \
 	  $(MAKE) -k revision-checks REVISION=$$revision || status=1; \
 	done; \
+	exit $$status
+
+# release: the base and both revisions rebuilt and judged with the release bars
+release:
+	status=0; \
+	$(MAKE) signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release" || status=1; \
+	$(MAKE) revisions SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release" || status=1; \
 	exit $$status
 
 # own checks of what signoff does not measure, on the final database and netlist
