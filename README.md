@@ -87,7 +87,9 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make cases` | regenerates tests/cases/ from tests/generate_cases.py |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, each from the saved database of the one before; `make -f flow/Makefile redo-global-route` and the other redo targets restart one step |
-| `make signoff` | the whole flow from RTL to GDS with the ECO round, the freeze check, both revisions on the frozen database, the hand-off views of all three, the full `signoff run` of each, and the own checks of each |
+| `make signoff` | the base from RTL to GDS with the ECO round (make final), the freeze check, the base's hand-off views, the full `signoff run` of the base and the own checks, about five hours on this machine; SIGNOFF_ARGS goes to `signoff run` (for example `-j 7 --record`) |
+| `make revisions` | both late changes on the frozen database that make final or make signoff wrote (make eco1, make eco2), each with its hand-off views, its `signoff run` and its own checks (make revision-checks), one after the other, since each round needs most of the machine's memory: about seven hours |
+| `make release` | make signoff and make revisions with `signoff run --release` |
 | `make own-checks` | the project's own checks on the final database and netlist: clock skew and insertion at SS, TT and FF (clock-report), SLVT share, M7 reserve, outline aspect and utilization (check-final), hold buffers by kind (hold-buffers), the four-state simulation (xprop) and the scan shift simulation (scan-shift); each writes its figure to signoff/pending while it misses. `FINAL_VARIANT=base` runs them on the stock final database |
 | `make own-checks-bad` | each own check on a bad input, passing only if the check fails |
 | `make -f flow/Makefile eco-repair` | the ECO round on the routed database of the base (hold and slew repair, the route of the changed nets alone by flow/eco_route.tcl, fill), into the variant base_eco; `make final` runs it after the stock final stage |
