@@ -544,7 +544,7 @@ Open points
    * - Item
      - State
    * - database
-     - The views of the base are written from run 9's base_eco, the frozen database, which ends SIGNOFF PASS.
+     - The views of the base are written from run 9's base_eco, the frozen database, which ends SIGNOFF PASS. Run 13 rebuilt that database from RTL in one ``make signoff`` from a fresh clone, with the same netlist and DEF, and the views that it wrote equal those committed in views/base.
    * - Liberty check
      - The comparison of the Liberty views with the block's own timing above was made on run 6 and has not been repeated on the views of run 9.
    * - supply pins in the Liberty views

@@ -171,3 +171,14 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 173 and 300 changed cells of 300
      - 12,337 and 12,366 cells
      - r10_path_placement
+   * - 13
+     - d12926e (frozen), flow at 7e0f46f
+     - make signoff in one piece from a fresh clone (RTL to the frozen database, freeze check, views, sign-off, own checks); release sign-off of the frozen base and both revisions
+     - +45.2 (sign-off, SS)
+     - 0
+     - +8.5 and +2.9 (sign-off, SS and FF), 5,701 hold buffers
+     - 0
+     - SIGNOFF PASS; netlist matches the freeze checksum, DEF equals run 9's; --release ends SIGNOFF PASS on base_eco, eco1 and eco2
+     - 87,833 placed
+     - 12,324 cells
+     - r11_clean_build

@@ -6,7 +6,7 @@ Taveta-DMB is the displacement micro-map binner of a mobile GPU's tiler. It take
 
 The picture is the stock final database of run 7b, from the flow's final report ([runs/r05_closure.rst](runs/r05_closure.rst), which also has the congestion map).
 
-**Status: the base and both late changes are signed off; release 1.0 is not made.** Run 9 ran the scripted ECO round again on run 8's routed stock final database, with the route of the changed nets now holding the patches of the other nets' wires (commit f8b47d4). `signoff run` on its database base_eco ends SIGNOFF PASS with 29 checks passed: setup +45.2 ps at SS, hold +2.9 ps at FF, no slew violation, no router marker and no DRC error in the sampled windows, and a second draw of the samples passes too ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)). The netlist is frozen on run 9's base_eco (below). The own checks pass except the hold-buffer bar (5,701 against 4,000). Run 10 built both revisions on the frozen database ([runs/r08_revisions.rst](runs/r08_revisions.rst)); run 11 added timing rounds on each routed revision (slew, setup and hold repair with its own extraction, then the route of the changed nets) and cleared every slew violation, but both still missed setup at SS: taveta_dmb-eco1 by 3.0 ps at one endpoint with 173 changed cells, taveta_dmb-eco2 by 35.2 ps with all 300 cells of its budget spent ([runs/r09_timing_rounds.rst](runs/r09_timing_rounds.rst)). Run 12 added a fourth round to eco1 that moves changed cells along its worst paths, and a second round to eco2 that only resizes cells already changed. `signoff run` ends SIGNOFF PASS on both, with setup +41.2 ps at SS and 173 changed cells on taveta_dmb-eco1 and +10.8 ps with 300 on taveta_dmb-eco2, and both runs are recorded in runs/signoff.csv ([runs/r10_path_placement.rst](runs/r10_path_placement.rst)). Release 1.0 is not made. `make signoff` has not run in one piece from a clean checkout, and neither has `make eco1` or `make eco2`.
+**Status: the base and both late changes are signed off; release 1.0 is not made.** Run 9 ran the scripted ECO round again on run 8's routed stock final database, with the route of the changed nets now holding the patches of the other nets' wires (commit f8b47d4). `signoff run` on its database base_eco ends SIGNOFF PASS with 29 checks passed: setup +45.2 ps at SS, hold +2.9 ps at FF, no slew violation, no router marker and no DRC error in the sampled windows, and a second draw of the samples passes too ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)). The netlist is frozen on run 9's base_eco (below). The own checks pass except the hold-buffer bar (5,701 against 4,000). Run 10 built both revisions on the frozen database ([runs/r08_revisions.rst](runs/r08_revisions.rst)); run 11 added timing rounds on each routed revision (slew, setup and hold repair with its own extraction, then the route of the changed nets) and cleared every slew violation, but both still missed setup at SS: taveta_dmb-eco1 by 3.0 ps at one endpoint with 173 changed cells, taveta_dmb-eco2 by 35.2 ps with all 300 cells of its budget spent ([runs/r09_timing_rounds.rst](runs/r09_timing_rounds.rst)). Run 12 added a fourth round to eco1 that moves changed cells along its worst paths, and a second round to eco2 that only resizes cells already changed. `signoff run` ends SIGNOFF PASS on both, with setup +41.2 ps at SS and 173 changed cells on taveta_dmb-eco1 and +10.8 ps with 300 on taveta_dmb-eco2, and both runs are recorded in runs/signoff.csv ([runs/r10_path_placement.rst](runs/r10_path_placement.rst)). Run 13 ran `make signoff` in one piece from a fresh clone with an empty build folder ([runs/r11_clean_build.rst](runs/r11_clean_build.rst)): it rebuilt the frozen database from RTL with the netlist of the freeze checksum and the DEF of run 9 byte for byte, and `signoff run` on it ends SIGNOFF PASS with run 9's figures. The make ends with an error only because the own hold-buffer check misses (5,701 against 4,000). `signoff run --release` ends SIGNOFF PASS on the frozen base and on both revisions as run 12 left them. Release 1.0 is not made, because the two revisions have not yet been rebuilt from a clean checkout (`make revisions`, about seven hours, longer than what a session leaves after `make signoff`).
 
 ## RTL freeze
 
@@ -14,7 +14,7 @@ The RTL was frozen at commit d12926e. From then on an RTL change needs a reason 
 
 ## Netlist freeze
 
-The netlist was frozen on the database that run 9 wrote with the flow of commit f8b47d4: build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb, the routed stock final database of the base after the scripted ECO round (hold and slew repair, the route of the changed nets alone, fill). `make final` rebuilds it from committed files, through `make synth`, `make floorplan`, `make place`, `make cts` and `make route` at their pinned thread counts (8 threads through global route, 14 for the detailed route and the ECO route). runs/frozen_netlist.sha256 holds the checksum of its netlist 6_final.v, and `make check-freeze` compares a rebuilt netlist with it (`make check-freeze-bad` shows it failing on a changed copy). Run 8 and run 9 wrote the same netlist from the same stock final database. A rebuild from synthesis has not yet been compared with the checksum. The two late changes start from this database (`make eco1`, `make eco2`), and from now on the base changes only for a reason from a report, a review or a failing test.
+The netlist was frozen on the database that run 9 wrote with the flow of commit f8b47d4: build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb, the routed stock final database of the base after the scripted ECO round (hold and slew repair, the route of the changed nets alone, fill). `make final` rebuilds it from committed files, through `make synth`, `make floorplan`, `make place`, `make cts` and `make route` at their pinned thread counts (8 threads through global route, 14 for the detailed route and the ECO route). runs/frozen_netlist.sha256 holds the checksum of its netlist 6_final.v, and `make check-freeze` compares a rebuilt netlist with it (`make check-freeze-bad` shows it failing on a changed copy). Run 8 and run 9 wrote the same netlist from the same stock final database. Run 13 rebuilt it from synthesis in `make signoff`, from a fresh clone with an empty build folder, and `make check-freeze` passed: the netlist matches the checksum, and the DEF equals run 9's byte for byte. The two late changes start from this database (`make eco1`, `make eco2`), and from now on the base changes only for a reason from a report, a review or a failing test.
 
 ## Targets and results
 
