@@ -63,6 +63,7 @@ signoff: final
 	status=0; \
 	$(MAKE) check-freeze || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) check-models || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
@@ -76,6 +77,7 @@ revisions:
 	for revision in $(REVISIONS); do \
 	  { $(MAKE) $$revision && $(MAKE) handoff VARIANT=$$revision FINAL_VARIANT=$$revision \
 	    && $(SIGNOFF) run signoff/taveta_dmb-$$revision.toml $(SIGNOFF_ARGS); } || status=1; \
+	  $(MAKE) check-models VARIANT=$$revision FINAL_VARIANT=$$revision || status=1; \
 	  $(MAKE) -k revision-checks REVISION=$$revision || status=1; \
 	done; \
 	exit $$status
@@ -411,6 +413,56 @@ handoff:
 	    || { grep -v STA-1212 $$log | tail -20; exit 1; }; \
 	done
 	ls -l $(HANDOFF)
+
+# the timing models against the block's own timing in the models' conditions,
+# every output and every data and scan input, one session and one corner at a
+# time (flow/check_model.tcl); the models are those of make handoff. The
+# reset, the test and scan enables and the scan clock are left out: the
+# reset's constraint is a max delay without clock latency, and the others
+# are held by case analysis or untimed in the functional mode.
+MODEL_OUTPUTS = in_ready out_valid out_data[*] cp_status[*] scan_out[*]
+MODEL_INPUTS = in_valid in_data[*] out_ready scan_in[*]
+# write_timing_model reads the output driver's delay table at the net's total
+# capacitance, where the block's own timing reduces the extracted network to
+# an effective load; on the frozen base that leaves the model up to 2.9 ps
+# early on outputs with a long wire to the pin (cp_status[2], in_ready,
+# scan_out[10] to [14]) and every other figure within 0.01 ps, at SS, TT
+# and FF (run 14). A model of the wrong corner or of an older database is off
+# by tens of ps or more.
+MODEL_TOLERANCE = 5
+# the load that the functional constraints put on every output, in fF
+MODEL_OUTPUT_LOAD = 4
+MODEL_DIR ?= $(HANDOFF)
+MODEL_RUN = VIEW_SDC=$(HANDOFF_LOGS)/check_func.sdc MODEL_TOLERANCE=$(MODEL_TOLERANCE) \
+  MODEL_OUTPUT_LOAD=$(MODEL_OUTPUT_LOAD) MODEL_OUTPUTS="$(MODEL_OUTPUTS)" MODEL_INPUTS="$(MODEL_INPUTS)" \
+  $(VIEW_RUN) flow/check_model.tcl
+
+.PHONY: check-models check-models-bad
+check-models:
+	mkdir -p $(HANDOFF_LOGS)
+	grep -q '^set_load $(MODEL_OUTPUT_LOAD) \[all_outputs\]$$' constraints/taveta_dmb_func.sdc \
+	  || { echo "FAIL model: the functional constraints do not set a load of $(MODEL_OUTPUT_LOAD) fF on all outputs"; exit 1; }
+	grep -v '^set_driving_cell' constraints/taveta_dmb_func.sdc > $(HANDOFF_LOGS)/check_func.sdc
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  log=$(HANDOFF_LOGS)/check_model_$$corner.log; \
+	  VIEW_CORNER=$$corner MODEL_LIB=$(MODEL_DIR)/taveta_dmb_$$corner.lib $(MODEL_RUN) > $$log 2>&1 || status=1; \
+	  grep '^FAIL model\|^model \|^PASS model .* matches' $$log || true; \
+	  grep -q "^PASS model $$corner: .* matches the block" $$log \
+	    || { echo "FAIL model $$corner: no passing result in $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# the check must fail where the fast corner's model carries the slow corner's
+# arcs, as a model written with several corners loaded does: the FF session
+# against the SS model
+check-models-bad:
+	mkdir -p $(HANDOFF_LOGS)
+	grep -v '^set_driving_cell' constraints/taveta_dmb_func.sdc > $(HANDOFF_LOGS)/check_func.sdc
+	if VIEW_CORNER=FF MODEL_LIB=$(MODEL_DIR)/taveta_dmb_SS.lib $(MODEL_RUN) > $(HANDOFF_LOGS)/check_model_bad.log 2>&1; then \
+	  echo "check-models passed the SS model at FF"; exit 1; fi
+	grep '^FAIL model FF: out_valid cell_rise at' $(HANDOFF_LOGS)/check_model_bad.log
+	echo "check-models failed on the SS model at FF, as it must"
 
 # the small views that integration reads are committed, and sign-off holds them
 # to the build

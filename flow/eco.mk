@@ -7,7 +7,11 @@ ECO_PROJECT_DIR := $(patsubst %/,%,$(dir $(ECO_FLOW_DIR)))
 eco_default_goal := $(.DEFAULT_GOAL)
 
 ECO_REVISIONS = eco1 eco2
-ECO_CORES ?= 4
+# The revisions of runs 10 to 12 were built with ECO_CORES=14 (the logs of
+# every patch and round read 14 threads), and the detailed route gives the
+# same wires only at the same thread count, so that is the count a rebuild
+# uses. A revision's patch or round peaks at 41 to 48 GB, so it runs alone.
+ECO_CORES ?= 14
 ECO_BUDGET ?= 300
 # Hold repair of a revision works to 2 ps. The frozen base's worst hold slack is
 # +2.9 ps at FF, so the base's own endpoints take no buffer from the 300-cell
