@@ -205,6 +205,46 @@ ECO_NAME ?= $(FLOW_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/asap7/taveta_dmb/$(FLOW_VARIANT)
 ECO_OBJECTS = $(WORK_HOME)/objects/asap7/taveta_dmb/$(FLOW_VARIANT)
 
+# The patch must not depend on the process: two runs of the engine on a
+# revision's synthesis and the frozen netlist and DEF, under outer hash seeds
+# 1 and 2, must write the same patch. eco-diff-repeat-bad runs the engine's
+# main() by import, which skips its fixed seed, and must see the patches differ.
+ECO_REPEAT_NAME ?= eco2
+ECO_REPEAT_DIR = $(ECO_PROJECT_DIR)/build/eco_diff_repeat/$(ECO_REPEAT_NAME)
+ECO_REPEAT_ARGS = --base $(ECO_FROZEN_DIR)/6_final.v \
+  --revision $(ECO_WORK_HOME)/results/asap7/taveta_dmb/$(ECO_REPEAT_NAME)_synth/1_2_yosys.v \
+  --name $(ECO_REPEAT_NAME) --budget $(ECO_BUDGET) --placement $(ECO_FROZEN_DIR)/6_final.def
+ECO_REPEAT_IMPORT = python3 -c 'import sys; sys.path.insert(0, "$(ECO_FLOW_DIR)"); import eco_diff; \
+  sys.argv = ["eco_diff.py", *sys.argv[1:]]; sys.exit(eco_diff.main())'
+
+.PHONY: eco-diff-repeat eco-diff-repeat-bad
+eco-diff-repeat:
+	for file in $(ECO_FROZEN_DIR)/6_final.v $(ECO_FROZEN_DIR)/6_final.def \
+	  $(ECO_WORK_HOME)/results/asap7/taveta_dmb/$(ECO_REPEAT_NAME)_synth/1_2_yosys.v; do \
+	  test -s $$file || { echo "FAIL eco-diff-repeat: $$file is missing"; exit 1; }; done
+	rm -rf $(ECO_REPEAT_DIR)/fixed; mkdir -p $(ECO_REPEAT_DIR)/fixed
+	for seed in 1 2; do \
+	  PYTHONHASHSEED=$$seed $(ECO_DIFF) $(ECO_REPEAT_ARGS) --out $(ECO_REPEAT_DIR)/fixed/$$seed.json \
+	    > $(ECO_REPEAT_DIR)/fixed/$$seed.log 2>&1 & \
+	done; wait
+	for seed in 1 2; do grep -q '^eco_diff: PASS' $(ECO_REPEAT_DIR)/fixed/$$seed.log \
+	  || { echo "FAIL eco-diff-repeat: the engine failed under outer seed $$seed"; exit 1; }; done
+	cmp $(ECO_REPEAT_DIR)/fixed/1.json $(ECO_REPEAT_DIR)/fixed/2.json \
+	  || { echo "FAIL eco-diff-repeat: $(ECO_REPEAT_NAME)'s patch differs between outer hash seeds 1 and 2"; exit 1; }
+	echo "PASS eco-diff-repeat: $(ECO_REPEAT_NAME)'s patch is the same under outer hash seeds 1 and 2"
+
+eco-diff-repeat-bad:
+	rm -rf $(ECO_REPEAT_DIR)/free; mkdir -p $(ECO_REPEAT_DIR)/free
+	for seed in 1 2; do \
+	  PYTHONHASHSEED=$$seed $(ECO_REPEAT_IMPORT) $(ECO_REPEAT_ARGS) --out $(ECO_REPEAT_DIR)/free/$$seed.json \
+	    > $(ECO_REPEAT_DIR)/free/$$seed.log 2>&1 & \
+	done; wait
+	for seed in 1 2; do grep -q '^eco_diff: PASS' $(ECO_REPEAT_DIR)/free/$$seed.log \
+	  || { echo "FAIL eco-diff-repeat-bad: the engine failed under seed $$seed"; exit 1; }; done
+	if cmp -s $(ECO_REPEAT_DIR)/free/1.json $(ECO_REPEAT_DIR)/free/2.json; then \
+	  echo "FAIL eco-diff-repeat-bad: without its fixed seed the engine wrote the same patch under seeds 1 and 2"; exit 1; fi
+	echo "eco-diff-repeat: the engine without its fixed seed wrote different patches under seeds 1 and 2, as the check must see"
+
 .PHONY: do-eco-patch do-eco-apply
 do-eco-patch:
 	mkdir -p $(RESULTS) $(ECO_LOGS) $(ECO_OBJECTS) $(WORK_HOME)/reports/asap7/taveta_dmb/$(FLOW_VARIANT)

@@ -2923,4 +2923,13 @@ def run(args, started):
 
 
 if __name__ == "__main__":
+    # Sets and dicts keyed by net and register names are walked in the order
+    # of their string hashes in places (the rewiring candidates, for one), and
+    # Python draws a new hash seed for each process, so the same netlists gave
+    # different patches: eco2's rebuild in run 14 rewired 13 base nets where
+    # run 10's patch rewired 14. The engine therefore runs under a fixed hash
+    # seed, and make -f flow/eco.mk eco-diff-repeat checks that two runs under
+    # different outer seeds write the same patch.
+    if os.environ.get("PYTHONHASHSEED") != "0":
+        os.execve(sys.executable, [sys.executable, *sys.argv], {**os.environ, "PYTHONHASHSEED": "0"})
     sys.exit(main())
