@@ -20,7 +20,10 @@ ECO_HOLD_MARGIN ?= 2
 ECO_WORK_HOME ?= $(ECO_PROJECT_DIR)/build/flow
 ECO_FROZEN_ODB ?= $(ECO_WORK_HOME)/results/asap7/taveta_dmb/base_eco/6_final.odb
 ECO_FROZEN_DIR = $(patsubst %/,%,$(dir $(abspath $(ECO_FROZEN_ODB))))
-ECO_DIFF ?= python3 $(ECO_FLOW_DIR)/eco_diff.py
+# the system's interpreter, which the clean environment of CI and the release
+# runs finds first; the patch is the same only with the same interpreter
+ECO_PYTHON ?= /usr/bin/python3
+ECO_DIFF ?= $(ECO_PYTHON) $(ECO_FLOW_DIR)/eco_diff.py
 ECO_OPENROAD = timeout 1800 openroad -exit -no_splash -threads 1
 
 # the flow's own Makefile with this one, for ORFS and ORFS_RUN
@@ -214,7 +217,7 @@ ECO_REPEAT_DIR = $(ECO_PROJECT_DIR)/build/eco_diff_repeat/$(ECO_REPEAT_NAME)
 ECO_REPEAT_ARGS = --base $(ECO_FROZEN_DIR)/6_final.v \
   --revision $(ECO_WORK_HOME)/results/asap7/taveta_dmb/$(ECO_REPEAT_NAME)_synth/1_2_yosys.v \
   --name $(ECO_REPEAT_NAME) --budget $(ECO_BUDGET) --placement $(ECO_FROZEN_DIR)/6_final.def
-ECO_REPEAT_IMPORT = python3 -c 'import sys; sys.path.insert(0, "$(ECO_FLOW_DIR)"); import eco_diff; \
+ECO_REPEAT_IMPORT = $(ECO_PYTHON) -c 'import sys; sys.path.insert(0, "$(ECO_FLOW_DIR)"); import eco_diff; \
   sys.argv = ["eco_diff.py", *sys.argv[1:]]; sys.exit(eco_diff.main())'
 
 .PHONY: eco-diff-repeat eco-diff-repeat-bad
