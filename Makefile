@@ -424,11 +424,12 @@ MODEL_OUTPUTS = in_ready out_valid out_data[*] cp_status[*] scan_out[*]
 MODEL_INPUTS = in_valid in_data[*] out_ready scan_in[*]
 # write_timing_model reads the output driver's delay table at the net's total
 # capacitance, where the block's own timing reduces the extracted network to
-# an effective load; on the frozen base that leaves the model up to 2.9 ps
-# early on outputs with a long wire to the pin (cp_status[2], in_ready,
-# scan_out[10] to [14]) and every other figure within 0.01 ps, at SS, TT
-# and FF (run 14). A model of the wrong corner or of an older database is off
-# by tens of ps or more.
+# an effective load. On the frozen base (run 14) that leaves every output's
+# arc 0.14 to 2.89 ps early (median 0.3 ps), over 1 ps only on outputs with a
+# long wire to the pin (cp_status[2], in_ready, scan_out[10] to [14]), and
+# every input constraint and clock tree path within 0.001 ps, at SS, TT and
+# FF. The SS model read at FF is off by 223 to 376 ps on the outputs and by
+# 156 and 190 ps on the clock tree paths.
 MODEL_TOLERANCE = 5
 # the load that the functional constraints put on every output, in fF
 MODEL_OUTPUT_LOAD = 4

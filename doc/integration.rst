@@ -492,48 +492,43 @@ Views
 
 Each timing model is written in an OpenROAD session of its own with only that corner's Liberty loaded, from the functional constraints without set_driving_cell, because write_timing_model would count the driver of the clock port into every arc. It sets the port delays, loads and derates aside, so its arcs are nominal and the chip's own derates apply to them. The clock-to-output arcs hold the latest arrival only, so a hold check at the chip on the block's outputs reads them late. The outputs are guaranteed by the block's own hold checks against the 0 ps minimum outside delay, not by the model.
 
-The models of run 6 were checked against the block's own timing in the same conditions (propagated clock, extracted parasitics, no derates, no driving cell, 4 fF on out_valid). That check has not been repeated on the views of run 9.
+``make check-models`` (flow/check_model.tcl) times the block against each model in the model's own conditions: one OpenROAD session per corner with only that corner's Liberty, the routed database with its extraction, the functional constraints without set_driving_cell, propagated clock, no derates and no clock uncertainty. It compares
 
-.. list-table:: Liberty against the block (run 6, ps)
+- every output's clock-to-output arc, rise and fall, read at the constraints' 4 fF plus the model's pin capacitance (as a chip's timing reads the model, since write_timing_model gives the block's wire to the pin as the pin's capacitance), with the latest arrival at the port under 4 fF;
+- every data and scan input's setup and hold constraint, rise and fall, with the period less the setup slack and the negated hold slack for an input delay of 0;
+- the clock pin's min and max clock tree path with the earliest and latest clock arrival at the flops and memories.
+
+It fails where a figure differs by more than 5 ps or cannot be read. ``make signoff`` and ``make revisions`` run it after ``make handoff``. It was seen to fail on the SS model read at FF (``make check-models-bad``): out_valid reads 772.5 ps in that model against 454.4 ps in the block, and the outputs are 223 to 376 ps off, which is the error that a model written with several corners loaded would carry.
+
+.. list-table:: Liberty views of the base against the block (run 14, make check-models on run 9's base_eco, ps)
    :header-rows: 1
 
-   * - Figure
-     - Corner
-     - Liberty
-     - Block
-     - Block at sign-off
-   * - clk to out_valid, rise and fall
-     - SS
-     - 669.8, 686.2
-     - 671.1, 687.3
-     - 730.0, 747.0
-   * -
-     - TT
-     - 498.4, 502.9
-     - 499.4, 503.8
-     - 539.9, 544.6
-   * -
-     - FF
-     - 400.9, 401.8
-     - 401.8, 402.6
-     - 432.4, 433.2
-   * - in_valid setup to clk, rise and fall
-     - SS
-     - 66.5, 68.7
-     - 66.5, 68.7
-     - 88.7, 88.6
-   * -
-     - TT
-     - 25.8, 35.9
-     - 25.8, 35.9
-     - 41.2, 51.2
-   * -
-     - FF
-     - 2.5, 16.4
-     - 2.5, 16.4
-     - 14.5, 29.1
+   * - Corner
+     - Figures compared
+     - Outputs: model earlier than the block by
+     - Outputs over 1 ps
+     - Input constraints and clock tree paths
+   * - SS
+     - 1,654
+     - 0.14 to 2.83 (median 0.30)
+     - cp_status[2], in_ready, scan_out[10] to [14]
+     - within 0.001
+   * - TT
+     - 1,654
+     - 0.15 to 2.65 (median 0.29)
+     - cp_status[2], in_ready, scan_out[10], [12] to [14]
+     - within 0.001
+   * - FF
+     - 1,654
+     - 0.15 to 2.89 (median 0.30)
+     - cp_status[2], in_ready, scan_out[10], [12] to [14]
+     - within 0.001
 
-The last column is the block under its sign-off conditions (5% derates, 10% on the memories, a BUFx4 on every input), for comparison. The worst out_valid path starts at the reset synchronizer, since out_valid is gated by the synchronized reset, and the worst in_valid setup ends at the enable of the input register's clock gate. The earliest clk to out_valid in the block is 526.3, 394.1 and 318.3 ps at SS, TT and FF, against the single value of the model.
+Every output arc of the models is early, never late: write_timing_model reads the output driver's delay table at the net's total capacitance, where the block's own timing reduces the extracted wire to the pin to an effective load. The largest differences are on the outputs with the longest wires to their pins; in_ready's output buffer drives about 9 fF of wire to its pin, with 10.7 ps of wire delay at FF. A chip that times the block by its models should allow 3 ps on the block's outputs for setup. Hold at the chip is not affected, since the outputs' hold is guaranteed by the block's own checks (above).
+
+The clock tree paths of the FF model are 258.5 ps (min) and 311.2 ps (max) to the flops and memories; the model's clk pin carries them as min_clock_tree_path and max_clock_tree_path, and a chip balancing its tree against the block should read them at each corner from that corner's model.
+
+This check replaces the comparison of two figures (clk to out_valid and in_valid setup) made on run 6's views, which was not repeated on later views.
 
 Open points
 -----------
@@ -546,7 +541,7 @@ Open points
    * - database
      - The views of the base are written from run 9's base_eco, the frozen database, which ends SIGNOFF PASS. Run 13 rebuilt that database from RTL in one ``make signoff`` from a fresh clone, with the same netlist and DEF, and the views that it wrote equal those committed in views/base.
    * - Liberty check
-     - The comparison of the Liberty views with the block's own timing above was made on run 6 and has not been repeated on the views of run 9.
+     - ``make check-models`` passes on the base's views at SS, TT and FF (run 14). Every output arc of the models is 0.1 to 2.9 ps earlier than the block; allow 3 ps on the outputs for setup at the chip.
    * - supply pins in the Liberty views
      - write_timing_model lists VDD and VSS as plain input pins of no capacitance, where the LEF has them as supply pins.
    * - clock-to-output arcs

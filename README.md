@@ -87,8 +87,8 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make cases` | regenerates tests/cases/ from tests/generate_cases.py |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, each from the saved database of the one before; `make -f flow/Makefile redo-global-route` and the other redo targets restart one step |
-| `make signoff` | the base from RTL to GDS with the ECO round (make final), the freeze check, the base's hand-off views, the full `signoff run` of the base and the own checks, about five hours on this machine; SIGNOFF_ARGS goes to `signoff run` (for example `-j 7 --record`) |
-| `make revisions` | both late changes on the frozen database that make final or make signoff wrote (make eco1, make eco2), each with its hand-off views, its `signoff run` and its own checks (make revision-checks), one after the other, since each round needs most of the machine's memory: about seven hours |
+| `make signoff` | the base from RTL to GDS with the ECO round (make final), the freeze check, the base's hand-off views and their model check, the full `signoff run` of the base and the own checks, about five hours on this machine; SIGNOFF_ARGS goes to `signoff run` (for example `-j 7 --record`) |
+| `make revisions` | both late changes on the frozen database that make final or make signoff wrote (make eco1, make eco2), each with its hand-off views, its `signoff run`, its model check and its own checks (make revision-checks), one after the other, since each round needs most of the machine's memory: about seven hours |
 | `make release` | make signoff and make revisions with `signoff run --release` |
 | `make own-checks` | the project's own checks on the final database and netlist: clock skew and insertion at SS, TT and FF (clock-report), SLVT share, M7 reserve, outline aspect and utilization (check-final), hold buffers by kind (hold-buffers), the four-state simulation (xprop) and the scan shift simulation (scan-shift); each writes its figure to signoff/pending while it misses. `FINAL_VARIANT=base` runs them on the stock final database |
 | `make own-checks-bad` | each own check on a bad input, passing only if the check fails |
@@ -98,7 +98,9 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make late-paths` | setup slack at SS of the paths that the two late changes lengthen, on the final database with its SPEF |
 | `make path-detail DETAIL_TO='u_lane_gen\[2\].u_lane.u_evaluator.pass_count\[14\]$$_SDFFE_PN0P_/D'` | the worst setup path at SS into each given endpoint, stage by stage with each cell's place and its distance from the stage before (flow/path_detail.tcl) |
 | `make handoff`, `make views` | the hand-off views of a final database into build/handoff/VARIANT, and the small ones copied to views/VARIANT |
-| `make eco1`, `make eco2` | each late change as an ECO on the frozen routed database of the base (flow/eco.mk): synthesis of the revision, its patch (flow/eco_diff.py), the patch on the database with hold and slew repair, the route of the changed nets and fill (flow/eco_apply.tcl) into the variant ecoN_patch, then timing rounds ecoN_r1 to ecoN_r3 (ecoN_r4 for eco1) (flow/eco_repair.tcl: slew, setup and hold repair on the routed database with its own extraction, within what is left of the 300-cell budget, or for eco1's fourth round the changed cells on the worst paths moved between their neighbours, and for eco2's second round setup repair by resizing only the cells already changed; then the route of the changed nets), each counted against the frozen database (flow/eco_count.tcl); ecoN links to the last round, and make fails where its final report misses setup or hold. Each round needs about 45 to 48 GB at its final route check, so run them one at a time |
+| `make check-models`, `make check-models-bad` | each Liberty view of build/handoff/VARIANT against the block's own timing in the view's conditions, one session and one corner at a time: every output's clock-to-output arc, every data and scan input's setup and hold constraint, and the clock tree paths, failing over 5 ps (flow/check_model.tcl); and the check failing on the SS view read at FF. `make signoff` and `make revisions` run it after make handoff |
+| `make eco1`, `make eco2` | each late change as an ECO on the frozen routed database of the base (flow/eco.mk): synthesis of the revision, its patch (flow/eco_diff.py), the patch on the database with hold and slew repair, the route of the changed nets and fill (flow/eco_apply.tcl) into the variant ecoN_patch, then timing rounds ecoN_r1 to ecoN_r3 (ecoN_r4 for eco1) (flow/eco_repair.tcl: slew, setup and hold repair on the routed database with its own extraction, within what is left of the 300-cell budget, or for eco1's fourth round the changed cells on the worst paths moved between their neighbours, and for eco2's second round setup repair by resizing only the cells already changed; then the route of the changed nets), each counted against the frozen database (flow/eco_count.tcl); ecoN links to the last round, and make fails where its final report misses setup or hold. Each round needs about 45 to 48 GB at its final route check, so run them one at a time. The route and repairs run on 14 threads (ECO_CORES, the count that built the recorded revisions) and the patch engine under /usr/bin/python3 with a fixed hash seed, since the result repeats only so |
+| `make -f flow/eco.mk eco-diff-repeat ECO_REPEAT_NAME=eco2`, `make -f flow/eco.mk eco-diff-repeat-bad` | the patch engine twice on a revision's synthesis under two outer hash seeds, failing unless both patches are the same; and the engine run without its fixed seed, passing only if its patches differ |
 | `make -f flow/eco.mk eco-timing-rounds ECO_REVISION=eco1 ECO_FIRST_ROUND=3` | the timing rounds of a revision from a given round on, from the round before it |
 | `make -f flow/eco.mk eco-final-slack ECO_REVISION=eco1`, `make -f flow/eco.mk eco-final-slack-bad` | the worst setup and hold slack of a revision's final report at every corner, and the check failing on eco1's patch before its rounds |
 | `make revision-checks REVISION=eco1` | the own checks on a revision's database, with its misses under its name in signoff/pending, and its scan chains against the base's (every base flop in its base chain and order) |
