@@ -182,3 +182,14 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 87,833 placed
      - 12,324 cells
      - r11_clean_build
+   * - 14
+     - d12926e (frozen), flow at 216e8e4
+     - Liberty views checked against the block (make check-models, base and both revisions); the revisions' thread count and the patch engine's hash seed fixed after two stopped tries; taveta_dmb-eco2 rebuilt by make eco2 alone from a clean checkout, with its release sign-off
+     - +10.8 (eco2, flow's final report, SS)
+     - 0
+     - +8.9 and +1.3 (eco2, flow's final report, SS and FF)
+     - 0
+     - SIGNOFF PASS with --release on the rebuilt eco2 (record check on run 12's figures); DEF and netlist byte for byte run 12's
+     - 300 changed cells of 300
+     - 12,366 cells
+     - r12_release_eco2

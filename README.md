@@ -6,7 +6,7 @@ Taveta-DMB is the displacement micro-map binner of a mobile GPU's tiler. It take
 
 The picture is the stock final database of run 7b, from the flow's final report ([runs/r05_closure.rst](runs/r05_closure.rst), which also has the congestion map).
 
-**Status: the base and both late changes are signed off; release 1.0 is not made.** Run 9 ran the scripted ECO round again on run 8's routed stock final database, with the route of the changed nets now holding the patches of the other nets' wires (commit f8b47d4). `signoff run` on its database base_eco ends SIGNOFF PASS with 29 checks passed: setup +45.2 ps at SS, hold +2.9 ps at FF, no slew violation, no router marker and no DRC error in the sampled windows, and a second draw of the samples passes too ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)). The netlist is frozen on run 9's base_eco (below). The own checks pass except the hold-buffer bar (5,701 against 4,000). Run 10 built both revisions on the frozen database ([runs/r08_revisions.rst](runs/r08_revisions.rst)); run 11 added timing rounds on each routed revision (slew, setup and hold repair with its own extraction, then the route of the changed nets) and cleared every slew violation, but both still missed setup at SS: taveta_dmb-eco1 by 3.0 ps at one endpoint with 173 changed cells, taveta_dmb-eco2 by 35.2 ps with all 300 cells of its budget spent ([runs/r09_timing_rounds.rst](runs/r09_timing_rounds.rst)). Run 12 added a fourth round to eco1 that moves changed cells along its worst paths, and a second round to eco2 that only resizes cells already changed. `signoff run` ends SIGNOFF PASS on both, with setup +41.2 ps at SS and 173 changed cells on taveta_dmb-eco1 and +10.8 ps with 300 on taveta_dmb-eco2, and both runs are recorded in runs/signoff.csv ([runs/r10_path_placement.rst](runs/r10_path_placement.rst)). Run 13 ran `make signoff` in one piece from a fresh clone with an empty build folder ([runs/r11_clean_build.rst](runs/r11_clean_build.rst)): it rebuilt the frozen database from RTL with the netlist of the freeze checksum and the DEF of run 9 byte for byte, and `signoff run` on it ends SIGNOFF PASS with run 9's figures. The make ends with an error only because the own hold-buffer check misses (5,701 against 4,000). `signoff run --release` ends SIGNOFF PASS on the frozen base and on both revisions as run 12 left them. Release 1.0 is not made, because the two revisions have not yet been rebuilt from a clean checkout (`make revisions`, about seven hours, longer than what a session leaves after `make signoff`).
+**Status: the base and both late changes are signed off; release 1.0 is not made.** Run 9 ran the scripted ECO round again on run 8's routed stock final database, with the route of the changed nets now holding the patches of the other nets' wires (commit f8b47d4). `signoff run` on its database base_eco ends SIGNOFF PASS with 29 checks passed: setup +45.2 ps at SS, hold +2.9 ps at FF, no slew violation, no router marker and no DRC error in the sampled windows, and a second draw of the samples passes too ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)). The netlist is frozen on run 9's base_eco (below). The own checks pass except the hold-buffer bar (5,701 against 4,000). Run 10 built both revisions on the frozen database ([runs/r08_revisions.rst](runs/r08_revisions.rst)); run 11 added timing rounds on each routed revision (slew, setup and hold repair with its own extraction, then the route of the changed nets) and cleared every slew violation, but both still missed setup at SS: taveta_dmb-eco1 by 3.0 ps at one endpoint with 173 changed cells, taveta_dmb-eco2 by 35.2 ps with all 300 cells of its budget spent ([runs/r09_timing_rounds.rst](runs/r09_timing_rounds.rst)). Run 12 added a fourth round to eco1 that moves changed cells along its worst paths, and a second round to eco2 that only resizes cells already changed. `signoff run` ends SIGNOFF PASS on both, with setup +41.2 ps at SS and 173 changed cells on taveta_dmb-eco1 and +10.8 ps with 300 on taveta_dmb-eco2, and both runs are recorded in runs/signoff.csv ([runs/r10_path_placement.rst](runs/r10_path_placement.rst)). Run 13 ran `make signoff` in one piece from a fresh clone with an empty build folder ([runs/r11_clean_build.rst](runs/r11_clean_build.rst)): it rebuilt the frozen database from RTL with the netlist of the freeze checksum and the DEF of run 9 byte for byte, and `signoff run` on it ends SIGNOFF PASS with run 9's figures. The make ends with an error only because the own hold-buffer check misses (5,701 against 4,000). `signoff run --release` ends SIGNOFF PASS on the frozen base and on both revisions as run 12 left them. Run 14 ([runs/r12_release_eco2.rst](runs/r12_release_eco2.rst)) found two causes that kept `make eco1` and `make eco2` from repeating the recorded revisions, and fixed both: the revisions' make target ran on 4 threads where runs 10 to 12 had used 14 (ECO_CORES now defaults to 14), and the patch engine walked sets of names in the order of Python's per-process string hashes, so that an unseeded rebuild of eco2 wrote a different patch (it now runs under a fixed hash seed and a named interpreter, and `make -f flow/eco.mk eco-diff-repeat` checks it). Under the fixed seed the engine writes run 10's patches for both revisions. `make eco2` alone then rebuilt taveta_dmb-eco2 from a clean checkout on run 13's frozen database in 3 h 18 min at a peak of 45.7 GB, with its DEF, netlist and scan chains byte for byte those of run 12 and its views as committed; `signoff run --release` on it ends SIGNOFF PASS (30 checks, the record check on run 12's figures). Run 14 also added `make check-models`, which times the block against each Liberty view one corner at a time; the views of the base and both revisions pass at SS, TT and FF, with every output arc 0.1 to 2.9 ps earlier than the block. Release 1.0 is not made: taveta_dmb-eco1 has not yet been rebuilt from a clean checkout (about four and a half hours and its sign-off, the next session's run).
 
 ## RTL freeze
 
