@@ -53,9 +53,10 @@ ci: model check-cases function flow-ci
 # The base from RTL to GDS with the ECO round, the freeze check, its hand-off
 # views, then sign-off and the own checks, which all run whatever the others
 # give. SIGNOFF_ARGS goes to each signoff run (for example -j 7 --record, or
-# --release). The base alone takes about five hours; with both revisions on
+# --release). The base alone takes about six hours; with both revisions on
 # this machine's memory (make revisions, each revision's rounds one at a
-# time) the whole build takes about twelve, longer than one working session.
+# time) the whole build takes about fourteen (runs 13 to 15), longer than one
+# working session.
 REVISIONS = eco1 eco2
 SIGNOFF_ARGS ?=
 

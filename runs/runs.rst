@@ -125,7 +125,7 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 0
      - SIGNOFF FAIL: 91 router markers and 2 DRC errors (M4.S.2) between changed and held nets
      - 87,833 placed
-     - 12,324 cells
+     - 12,324 um2 of cells
      - r07_frozen_base
    * - 9
      - d12926e (3 lanes, frozen)
@@ -136,7 +136,7 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 0
      - SIGNOFF PASS, 0 router markers and 0 DRC errors in the sampled windows (two draws)
      - 87,833 placed
-     - 12,324 cells
+     - 12,324 um2 of cells
      - r07_frozen_base
    * - 10
      - d12926e base; eco/eco1 and eco/eco2
@@ -147,7 +147,7 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 0
      - SIGNOFF FAIL on both (setup at SS, slew; eco2 also mutants, which passes since its bench change); 0 router markers and 0 DRC errors in the sampled windows
      - 73 and 229 changed cells of 300
-     - 12,332 and 12,360 cells
+     - 12,332 and 12,360 um2 of cells
      - r08_revisions
    * - 11
      - d12926e base; eco/eco1 and eco/eco2
@@ -158,7 +158,7 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 0
      - SIGNOFF FAIL on both (setup at SS, and record, as no row of a failed run is committed); slew, routing, DRC, LVS, equivalence, frozen and mutants pass
      - 173 and 300 changed cells of 300
-     - 12,337 and 12,365 cells
+     - 12,337 and 12,365 um2 of cells
      - r09_timing_rounds
    * - 12
      - d12926e base; eco/eco1 and eco/eco2
@@ -169,7 +169,7 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 0
      - SIGNOFF PASS on both, recorded in runs/signoff.csv; 0 router markers and 0 DRC errors in the sampled windows
      - 173 and 300 changed cells of 300
-     - 12,337 and 12,366 cells
+     - 12,337 and 12,366 um2 of cells
      - r10_path_placement
    * - 13
      - d12926e (frozen), flow at 7e0f46f
@@ -180,7 +180,7 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 0
      - SIGNOFF PASS; netlist matches the freeze checksum, DEF equals run 9's; --release ends SIGNOFF PASS on base_eco, eco1 and eco2
      - 87,833 placed
-     - 12,324 cells
+     - 12,324 um2 of cells
      - r11_clean_build
    * - 14
      - d12926e (frozen), flow at 216e8e4
@@ -191,5 +191,16 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 0
      - SIGNOFF PASS with --release on the rebuilt eco2 (record check on run 12's figures); DEF and netlist byte for byte run 12's
      - 300 changed cells of 300
-     - 12,366 cells
+     - 12,366 um2 of cells
      - r12_release_eco2
+   * - 15
+     - d12926e (frozen), flow at 0818a8a
+     - taveta_dmb-eco1 rebuilt by make eco1 alone from a clean checkout on run 13's frozen database, with its release sign-off; release sign-off of run 13's rebuilt base; release 1.0
+     - +41.2 (eco1, flow's final report, SS)
+     - 0
+     - +9.0 and +3.5 (eco1, flow's final report, SS and FF)
+     - 0
+     - SIGNOFF PASS with --release on the rebuilt eco1 and on the rebuilt base (record check on run 12's and run 9's figures); every stage of eco1 byte for byte in DEF, netlist and scan chains as runs 10 to 12
+     - 173 changed cells of 300
+     - 12,337 um2 of cells
+     - r13_release_eco1

@@ -6,7 +6,24 @@ Taveta-DMB is the displacement micro-map binner of a mobile GPU's tiler. It take
 
 The picture is the stock final database of run 7b, from the flow's final report ([runs/r05_closure.rst](runs/r05_closure.rst), which also has the congestion map).
 
-**Status: the base and both late changes are signed off; release 1.0 is not made.** Run 9 ran the scripted ECO round again on run 8's routed stock final database, with the route of the changed nets now holding the patches of the other nets' wires (commit f8b47d4). `signoff run` on its database base_eco ends SIGNOFF PASS with 29 checks passed: setup +45.2 ps at SS, hold +2.9 ps at FF, no slew violation, no router marker and no DRC error in the sampled windows, and a second draw of the samples passes too ([runs/r07_frozen_base.rst](runs/r07_frozen_base.rst)). The netlist is frozen on run 9's base_eco (below). The own checks pass except the hold-buffer bar (5,701 against 4,000). Run 10 built both revisions on the frozen database ([runs/r08_revisions.rst](runs/r08_revisions.rst)); run 11 added timing rounds on each routed revision (slew, setup and hold repair with its own extraction, then the route of the changed nets) and cleared every slew violation, but both still missed setup at SS: taveta_dmb-eco1 by 3.0 ps at one endpoint with 173 changed cells, taveta_dmb-eco2 by 35.2 ps with all 300 cells of its budget spent ([runs/r09_timing_rounds.rst](runs/r09_timing_rounds.rst)). Run 12 added a fourth round to eco1 that moves changed cells along its worst paths, and a second round to eco2 that only resizes cells already changed. `signoff run` ends SIGNOFF PASS on both, with setup +41.2 ps at SS and 173 changed cells on taveta_dmb-eco1 and +10.8 ps with 300 on taveta_dmb-eco2, and both runs are recorded in runs/signoff.csv ([runs/r10_path_placement.rst](runs/r10_path_placement.rst)). Run 13 ran `make signoff` in one piece from a fresh clone with an empty build folder ([runs/r11_clean_build.rst](runs/r11_clean_build.rst)): it rebuilt the frozen database from RTL with the netlist of the freeze checksum and the DEF of run 9 byte for byte, and `signoff run` on it ends SIGNOFF PASS with run 9's figures. The make ends with an error only because the own hold-buffer check misses (5,701 against 4,000). `signoff run --release` ends SIGNOFF PASS on the frozen base and on both revisions as run 12 left them. Run 14 ([runs/r12_release_eco2.rst](runs/r12_release_eco2.rst)) found two causes that kept `make eco1` and `make eco2` from repeating the recorded revisions, and fixed both: the revisions' make target ran on 4 threads where runs 10 to 12 had used 14 (ECO_CORES now defaults to 14), and the patch engine walked sets of names in the order of Python's per-process string hashes, so that an unseeded rebuild of eco2 wrote a different patch (it now runs under a fixed hash seed and a named interpreter, and `make -f flow/eco.mk eco-diff-repeat` checks it). Under the fixed seed the engine writes run 10's patches for both revisions. `make eco2` alone then rebuilt taveta_dmb-eco2 from a clean checkout on run 13's frozen database in 3 h 18 min at a peak of 45.7 GB, with its DEF, netlist and scan chains byte for byte those of run 12 and its views as committed; `signoff run --release` on it ends SIGNOFF PASS (30 checks, the record check on run 12's figures). Run 14 also added `make check-models`, which times the block against each Liberty view one corner at a time; the views of the base and both revisions pass at SS, TT and FF, with every output arc 0.1 to 2.9 ps earlier than the block. Release 1.0 is not made: taveta_dmb-eco1 has not yet been rebuilt from a clean checkout (about four and a half hours and its sign-off, the next session's run).
+**Status: release 1.0.** The base and both late changes are signed off, each was rebuilt from a clean checkout by one make command, and `signoff run --release` ends SIGNOFF PASS on each rebuilt database. The release is the commit that carries this README; the figures below come from the runs and commits that each row names, and the release runs are recorded in [Run 15: taveta_dmb-eco1 rebuilt from a clean checkout, and release 1.0](runs/r13_release_eco1.rst).
+
+| Level | Final database | Rebuilt from a clean checkout by | Time and peak memory | signoff run --release | Run and commit |
+|---|---|---|---|---|---|
+| base | base_eco, the frozen database | `make signoff` (RTL to GDS, ECO round, freeze check, views, sign-off, own checks) | 5 h 52 min, 44.9 GB | SIGNOFF PASS, 29 checks | [run 13](runs/r11_clean_build.rst) at 7e0f46f; --release on the rebuilt database in [run 15](runs/r13_release_eco1.rst) at 0818a8a |
+| taveta_dmb-eco1 | eco1_r4 | `make eco1`, then `make handoff VARIANT=eco1 FINAL_VARIANT=eco1` | 3 h 45 min, 47.4 GB | SIGNOFF PASS, 30 checks | [run 15](runs/r13_release_eco1.rst) at 0818a8a |
+| taveta_dmb-eco2 | eco2_r2 | `make eco2`, then `make handoff VARIANT=eco2 FINAL_VARIANT=eco2` | 3 h 18 min, 45.7 GB | SIGNOFF PASS, 30 checks | [run 14](runs/r12_release_eco2.rst) at 216e8e4 |
+
+Each rebuilt database equals the one that was signed off when it was first built: the base's netlist matches the freeze checksum and its DEF is run 9's byte for byte, and the revisions' DEF, netlist and scan chains are run 12's byte for byte, as are their committed views.
+
+Open in release 1.0:
+
+- The hold-buffer bar of the closure issue is missed on the base and both revisions: 5,701 hold buffers against 4,000 (scan links 1,311, memory inputs 737, other functional paths 3,653; run 6 had 12,483). It stays in signoff/pending, and `make signoff` and `make revision-checks` end with an error on it. Meeting it needs another clock tree or placement of the base and a new netlist freeze.
+- taveta_dmb-eco2 keeps 10.8 ps of setup at SS with all 300 cells of its budget spent.
+- The SRAM macros have only a typical Liberty view, so the figures that rest on them at SS and FF are estimates.
+- The Liberty views' output arcs are 0.1 to 2.9 ps earlier than the block (`make check-models`); allow 3 ps on the outputs for setup at the chip (Taveta-DMB integration, section Views).
+
+How it got here, in short: run 9 ran the scripted ECO round on the routed stock final database, and its base_eco ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was frozen ([run 9](runs/r07_frozen_base.rst)). Runs 10 to 12 built the two late changes on it, with timing rounds after each patch, until both ended SIGNOFF PASS: taveta_dmb-eco1 with +41.2 ps at SS and 173 changed cells, taveta_dmb-eco2 with +10.8 ps and 300 ([run 10](runs/r08_revisions.rst), [run 11](runs/r09_timing_rounds.rst), [run 12](runs/r10_path_placement.rst)). Run 13 rebuilt the base in one `make signoff` from a fresh clone. Run 14 found that the revisions repeat only at the thread count that built them (14, now ECO_CORES's default) and with the patch engine under a fixed hash seed, fixed both, rebuilt eco2 and added `make check-models`. Run 15 rebuilt eco1.
 
 ## RTL freeze
 
@@ -87,9 +104,9 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make cases` | regenerates tests/cases/ from tests/generate_cases.py |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, each from the saved database of the one before; `make -f flow/Makefile redo-global-route` and the other redo targets restart one step |
-| `make signoff` | the base from RTL to GDS with the ECO round (make final), the freeze check, the base's hand-off views and their model check, the full `signoff run` of the base and the own checks, about five hours on this machine; SIGNOFF_ARGS goes to `signoff run` (for example `-j 7 --record`) |
-| `make revisions` | both late changes on the frozen database that make final or make signoff wrote (make eco1, make eco2), each with its hand-off views, its `signoff run`, its model check and its own checks (make revision-checks), one after the other, since each round needs most of the machine's memory: about seven hours |
-| `make release` | make signoff and make revisions with `signoff run --release` |
+| `make signoff` | the base from RTL to GDS with the ECO round (make final), the freeze check, the base's hand-off views and their model check, the full `signoff run` of the base and the own checks, about six hours on this machine (5 h 52 min in run 13); SIGNOFF_ARGS goes to `signoff run` (for example `-j 7 --record`) |
+| `make revisions` | both late changes on the frozen database that make final or make signoff wrote (make eco1, make eco2), each with its hand-off views, its `signoff run`, its model check and its own checks (make revision-checks), one after the other, since each round needs most of the machine's memory: about eight and a half hours (runs 14 and 15) |
+| `make release` | make signoff and make revisions with `signoff run --release`, about fourteen hours; release 1.0 was built from a clean checkout in three parts instead ([runs 13 to 15](runs/r13_release_eco1.rst)) |
 | `make own-checks` | the project's own checks on the final database and netlist: clock skew and insertion at SS, TT and FF (clock-report), SLVT share, M7 reserve, outline aspect and utilization (check-final), hold buffers by kind (hold-buffers), the four-state simulation (xprop) and the scan shift simulation (scan-shift); each writes its figure to signoff/pending while it misses. `FINAL_VARIANT=base` runs them on the stock final database |
 | `make own-checks-bad` | each own check on a bad input, passing only if the check fails |
 | `make -f flow/Makefile eco-repair` | the ECO round on the routed database of the base (hold and slew repair, the route of the changed nets alone by flow/eco_route.tcl, fill), into the variant base_eco; `make final` runs it after the stock final stage |
