@@ -103,7 +103,7 @@ OWN = build/scripts
 PENDING = signoff/pending
 OPENROAD = timeout 1800 openroad -exit -no_splash -threads 2
 
-.PHONY: own-checks clock-report check-final hold-buffers xprop scan-shift late-paths path-detail
+.PHONY: own-checks clock-report check-final hold-buffers hold-groups xprop scan-shift late-paths path-detail
 .PHONY: own-checks-bad clock-report-bad check-final-bad check-final-m7-bad hold-buffers-bad xprop-bad scan-shift-bad
 own-checks: clock-report check-final hold-buffers xprop scan-shift
 own-checks-bad: clock-report-bad check-final-bad check-final-m7-bad hold-buffers-bad xprop-bad scan-shift-bad
@@ -155,6 +155,15 @@ hold-buffers-bad:
 	  echo "hold_buffers passed a bar of one buffer"; exit 1; fi
 	grep '^MISS hold-buffers' $(OWN)/hold/bad.log
 	echo "hold_buffers failed on a bar of one buffer, as it must"
+
+# the hold buffers grouped by the unit that drives each chain and the unit and
+# pin that it delays (flow/hold_groups.tcl), a report for the hold-buffer work
+hold-groups:
+	mkdir -p $(OWN)/hold
+	HOLD_ODB=$(FINAL_ODB) $(OPENROAD) flow/hold_groups.tcl > $(OWN)/hold/groups.log 2>&1
+	grep -E '^(hold|kind)' $(OWN)/hold/groups.log
+	grep -E '^source' $(OWN)/hold/groups.log | head -20
+	grep -E '^group' $(OWN)/hold/groups.log | head -25
 
 # setup slack at SS of the paths that the two late changes lengthen
 late-paths:

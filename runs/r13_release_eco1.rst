@@ -148,5 +148,6 @@ What is open
 ------------
 
 - The hold-buffer bar of the closure issue is missed on the base and both revisions: 5,701 hold buffers against 4,000 (scan links 1,311, memory inputs 737, other functional paths 3,653). It stays in signoff/pending. Meeting it needs a change of the base's clock tree or placement and a new netlist freeze, which would rebuild the base and both revisions (about fourteen hours on this machine); release 1.0 ships with the miss listed.
+- Where the hold buffers sit, for that work: ``make hold-groups`` (new, flow/hold_groups.tcl, a report and not a check) on the frozen base_eco groups them by the unit that drives each chain of buffers. Of the 3,653 on other functional paths, 773 start at input ports, 551 at gates that synthesis left without a unit's name, 327 at the lanes' fetch units, 322 at the emit crossbar, 273 at the distributor and 195 each at bank 5 of the crossbar and the lanes' evaluators. Of the 1,311 on scan links, 425 leave emit crossbar flops, 187 lane schedulers and 156 lane evaluators. All 737 on memory inputs follow gates without a unit's name. The input ports' share points at the port budgets' hold side against the tree's insertion, and the emit crossbar's at its clock leaves; neither was examined further in this run.
 - taveta_dmb-eco2 keeps 10.8 ps of setup at SS with its 300-cell budget spent.
 - The memories have only a typical Liberty view, so the figures that rest on them at SS and FF are estimates.

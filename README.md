@@ -108,6 +108,7 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make revisions` | both late changes on the frozen database that make final or make signoff wrote (make eco1, make eco2), each with its hand-off views, its `signoff run`, its model check and its own checks (make revision-checks), one after the other, since each round needs most of the machine's memory: about eight and a half hours (runs 14 and 15) |
 | `make release` | make signoff and make revisions with `signoff run --release`, about fourteen hours; release 1.0 was built from a clean checkout in three parts instead ([runs 13 to 15](runs/r13_release_eco1.rst)) |
 | `make own-checks` | the project's own checks on the final database and netlist: clock skew and insertion at SS, TT and FF (clock-report), SLVT share, M7 reserve, outline aspect and utilization (check-final), hold buffers by kind (hold-buffers), the four-state simulation (xprop) and the scan shift simulation (scan-shift); each writes its figure to signoff/pending while it misses. `FINAL_VARIANT=base` runs them on the stock final database |
+| `make hold-groups` | the hold buffers of the final database grouped by the unit that drives each chain and the unit and pin that it delays (flow/hold_groups.tcl), a report for the hold-buffer work and not a check |
 | `make own-checks-bad` | each own check on a bad input, passing only if the check fails |
 | `make -f flow/Makefile eco-repair` | the ECO round on the routed database of the base (hold and slew repair, the route of the changed nets alone by flow/eco_route.tcl, fill), into the variant base_eco; `make final` runs it after the stock final stage |
 | `make -f flow/Makefile repair-trial TRIAL_BASE_VARIANT=eco2_patch TRIAL_SETUP_MARGIN=15` | a repair trial on a routed database with its own SPEF: slew and setup repair, without a route and with nothing written, reporting the slack and the cells that the repairs would add and resize, and with ECO_PATCH_CHANGES their cost against the frozen database (flow/repair_trial.tcl) |
