@@ -55,7 +55,7 @@ ci: model check-cases function flow-ci
 # give. SIGNOFF_ARGS goes to each signoff run (for example -j 7 --record, or
 # --release). The base alone takes about six hours; with both revisions on
 # this machine's memory (make revisions, each revision's rounds one at a
-# time) the whole build takes about fourteen (runs 13 to 15), longer than one
+# time) the whole build takes about fifteen (runs 13 to 15), longer than one
 # working session.
 REVISIONS = eco1 eco2
 SIGNOFF_ARGS ?=

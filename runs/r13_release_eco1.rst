@@ -140,14 +140,14 @@ The release asks for every level and revision rebuilt from a clean checkout, wit
      - DEF, netlist and scan chains of every stage byte for byte those of runs 10 to 12; views as committed
      - SIGNOFF PASS, 30 checks, in the clone on the rebuilt database
 
-The three rebuilds ran at three commits. Between 7e0f46f (the base's rebuild) and 0818a8a, the committed files changed in the revisions' make target (flow/eco.mk: ECO_CORES 14, the patch engine's interpreter), the patch engine (flow/eco_diff.py: its fixed hash seed), the Liberty loading of the view writer (flow/view_liberty.tcl, with views byte for byte unchanged), and the new ``make check-models``, which ``make signoff`` and ``make revisions`` now run. Nothing that ``make final`` runs changed, and eco2's rebuild at 216e8e4 used the same make target and patch engine as eco1's at 0818a8a, since commit 10c37bd only named the interpreter that the clean environment already found. ``make release`` at the release commit therefore runs what these three runs ran, with the model check added; it was not run in one piece, because it takes about fourteen hours on this machine (make signoff 5 h 52 min in run 13; make eco1 with its views and sign-off about 4 h 20 min in this run; make eco2 with its views and sign-off about 4 h in run 14; each revision's own checks about 25 min more), longer than a session.
+The three rebuilds ran at three commits. Between 7e0f46f (the base's rebuild) and 0818a8a, the committed files changed in the revisions' make target (flow/eco.mk: ECO_CORES 14, the patch engine's interpreter), the patch engine (flow/eco_diff.py: its fixed hash seed), the Liberty loading of the view writer (flow/view_liberty.tcl, with views byte for byte unchanged), and the new ``make check-models``, which ``make signoff`` and ``make revisions`` now run. Nothing that ``make final`` runs changed, and eco2's rebuild at 216e8e4 used the same make target and patch engine as eco1's at 0818a8a, since commit 10c37bd only named the interpreter that the clean environment already found. ``make release`` at the release commit therefore runs what these three runs ran, with the model check added; it was not run in one piece, because it takes about fifteen hours on this machine, longer than a session: make signoff 5 h 52 min in run 13 and about 15 min more for its model check; make eco1 with its views and sign-off about 4 h 21 min in this run, make eco2 with its about 3 h 57 min in run 14, and each revision's model check and own checks about 26 min more, since make revisions runs them one after the other.
 
 The release's hand-off is views/base, views/eco1 and views/eco2 (LEF, Liberty at SS, TT and FF, SDC for func and shift, committed and held to the build by sign-off's rebuilt check), and the GDS, netlist and SPEF that ``make handoff`` writes from each final database, with the integration notes (Taveta-DMB integration).
 
 What is open
 ------------
 
-- The hold-buffer bar of the closure issue is missed on the base and both revisions: 5,701 hold buffers against 4,000 (scan links 1,311, memory inputs 737, other functional paths 3,653). It stays in signoff/pending. Meeting it needs a change of the base's clock tree or placement and a new netlist freeze, which would rebuild the base and both revisions (about fourteen hours on this machine); release 1.0 ships with the miss listed.
+- The hold-buffer bar of the closure issue is missed on the base and both revisions: 5,701 hold buffers against 4,000 (scan links 1,311, memory inputs 737, other functional paths 3,653). It stays in signoff/pending. Meeting it needs a change of the base's clock tree or placement and a new netlist freeze, which would rebuild the base and both revisions (about fifteen hours on this machine); release 1.0 ships with the miss listed.
 - Where the hold buffers sit, for that work: ``make hold-groups`` (new, flow/hold_groups.tcl, a report and not a check) on the frozen base_eco groups them by the unit that drives each chain of buffers. Of the 3,653 on other functional paths, 773 start at input ports, 551 at gates that synthesis left without a unit's name, 327 at the lanes' fetch units, 322 at the emit crossbar, 273 at the distributor and 195 each at bank 5 of the crossbar and the lanes' evaluators. Of the 1,311 on scan links, 425 leave emit crossbar flops, 187 lane schedulers and 156 lane evaluators. All 737 on memory inputs follow gates without a unit's name. The input ports' share points at the port budgets' hold side against the tree's insertion, and the emit crossbar's at its clock leaves; neither was examined further in this run.
 - taveta_dmb-eco2 keeps 10.8 ps of setup at SS with its 300-cell budget spent.
 - The memories have only a typical Liberty view, so the figures that rest on them at SS and FF are estimates.

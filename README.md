@@ -105,8 +105,8 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make cases` | regenerates tests/cases/ from tests/generate_cases.py |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, each from the saved database of the one before; `make -f flow/Makefile redo-global-route` and the other redo targets restart one step |
 | `make signoff` | the base from RTL to GDS with the ECO round (make final), the freeze check, the base's hand-off views and their model check, the full `signoff run` of the base and the own checks, about six hours on this machine (5 h 52 min in run 13); SIGNOFF_ARGS goes to `signoff run` (for example `-j 7 --record`) |
-| `make revisions` | both late changes on the frozen database that make final or make signoff wrote (make eco1, make eco2), each with its hand-off views, its `signoff run`, its model check and its own checks (make revision-checks), one after the other, since each round needs most of the machine's memory: about eight and a half hours (runs 14 and 15) |
-| `make release` | make signoff and make revisions with `signoff run --release`, about fourteen hours; release 1.0 was built from a clean checkout in three parts instead ([runs 13 to 15](runs/r13_release_eco1.rst)) |
+| `make revisions` | both late changes on the frozen database that make final or make signoff wrote (make eco1, make eco2), each with its hand-off views, its `signoff run`, its model check and its own checks (make revision-checks), one after the other, since each round needs most of the machine's memory: about nine hours (runs 14 and 15) |
+| `make release` | make signoff and make revisions with `signoff run --release`, about fifteen hours; release 1.0 was built from a clean checkout in three parts instead ([runs 13 to 15](runs/r13_release_eco1.rst)) |
 | `make own-checks` | the project's own checks on the final database and netlist: clock skew and insertion at SS, TT and FF (clock-report), SLVT share, M7 reserve, outline aspect and utilization (check-final), hold buffers by kind (hold-buffers), the four-state simulation (xprop) and the scan shift simulation (scan-shift); each writes its figure to signoff/pending while it misses. `FINAL_VARIANT=base` runs them on the stock final database |
 | `make hold-groups` | the hold buffers of the final database grouped by the unit that drives each chain and the unit and pin that it delays (flow/hold_groups.tcl), a report for the hold-buffer work and not a check |
 | `make own-checks-bad` | each own check on a bad input, passing only if the check fails |
