@@ -37,12 +37,16 @@ function:
 synth floorplan place cts route timing flow-ci check-floorplan check-constraints:
 	$(FLOW) $@
 
-# the stock final stage, then the scripted ECO round on its routed database
-# (hold and slew repair, incremental route, fill), which writes the final
-# database of the base as the variant base_eco
+# The stock final stage, then two scripted ECO rounds on its routed database
+# (hold and slew repair, incremental route, fill). The first also merges
+# chains of hold buffers into delay cells (base_hold). Its route moves nets
+# that cross the new cells, and the second repairs what that leaves, such as
+# the 15 pins over the slew limit on a 63-load net in run 16, and writes the
+# final database of the base as the variant base_eco.
 final:
 	$(FLOW) final
-	$(FLOW) eco-repair ECO_BASE_VARIANT=base ECO_VARIANT=$(FINAL_VARIANT)
+	$(FLOW) eco-repair ECO_BASE_VARIANT=base ECO_VARIANT=base_hold ECO_HOLD_CHAINS=1
+	$(FLOW) eco-repair ECO_BASE_VARIANT=base_hold ECO_VARIANT=$(FINAL_VARIANT) ECO_CELL_PREFIX=eco_final
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(CI_ODB)
@@ -53,10 +57,10 @@ ci: model check-cases function flow-ci
 # The base from RTL to GDS with the ECO round, the freeze check, its hand-off
 # views, then sign-off and the own checks, which all run whatever the others
 # give. SIGNOFF_ARGS goes to each signoff run (for example -j 7 --record, or
-# --release). The base alone takes about six hours; with both revisions on
-# this machine's memory (make revisions, each revision's rounds one at a
-# time) the whole build takes about fifteen (runs 13 to 15), longer than one
-# working session.
+# --release). The base alone takes about seven hours with its two ECO rounds
+# (runs 13 and 16); with both revisions on this machine's memory (make
+# revisions, each revision's rounds one at a time) the whole build takes
+# about sixteen, longer than one working session.
 REVISIONS = eco1 eco2
 SIGNOFF_ARGS ?=
 

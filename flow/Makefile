@@ -56,6 +56,13 @@ redo-fill:
 # variant of its own, then the stock final report and GDS there
 ECO_BASE_VARIANT ?= base
 ECO_VARIANT ?= base_eco
+# With ECO_HOLD_CHAINS=1 the round merges chains of hold buffers into delay
+# cells where their end keeps 50 ps of setup slack, and removes single hold
+# buffers whose output keeps 25 ps of hold slack (flow/hold_chains.tcl).
+ECO_HOLD_CHAINS ?=
+HOLD_CHAIN_SETUP_FLOOR ?= 50
+HOLD_TRIM_SLACK ?= 25
+ECO_CELL_PREFIX ?= eco_hold
 
 # a repair trial on the routed database of TRIAL_BASE_VARIANT (flow/repair_trial.tcl):
 # slew and setup repair without a route, with nothing written
@@ -74,12 +81,17 @@ do-repair-trial:
 eco-repair:
 	test "$(ECO_VARIANT)" != "$(ECO_BASE_VARIANT)"
 	$(MAKE) -f $(FLOW_DIR)/Makefile FLOW_VARIANT=$(ECO_VARIANT) \
-	  ECO_BASE_DIR=$(WORK_HOME)/results/asap7/taveta_dmb/$(ECO_BASE_VARIANT) do-eco-repair
+	  ECO_BASE_DIR=$(WORK_HOME)/results/asap7/taveta_dmb/$(ECO_BASE_VARIANT) \
+	  ECO_HOLD_CHAINS=$(ECO_HOLD_CHAINS) HOLD_CHAIN_SETUP_FLOOR=$(HOLD_CHAIN_SETUP_FLOOR) \
+	  HOLD_TRIM_SLACK=$(HOLD_TRIM_SLACK) ECO_CELL_PREFIX=$(ECO_CELL_PREFIX) \
+	  do-eco-repair
 
 do-eco-repair:
 	mkdir -p $(RESULTS) $(foreach folder,logs reports objects,$(WORK_HOME)/$(folder)/asap7/taveta_dmb/$(FLOW_VARIANT))
 	ECO_BASE_DIR=$(ECO_BASE_DIR) /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
 	  $(call ORFS_RUN,$(FLOW_DIR)/eco_repair.tcl) 2>&1 | tee $(WORK_HOME)/logs/asap7/taveta_dmb/$(FLOW_VARIANT)/6_0_eco.log
+	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+	  $(call ORFS_RUN,$(FLOW_DIR)/eco_report.tcl) 2>&1 | tee -a $(WORK_HOME)/logs/asap7/taveta_dmb/$(FLOW_VARIANT)/6_0_eco.log
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	cp $(ECO_BASE_DIR)/scan_chains.txt $(RESULTS)/scan_chains.txt
 	$(ORFS) do-6_report do-gds

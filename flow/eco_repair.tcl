@@ -28,23 +28,7 @@ foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $base_spef
 }
 
-proc hold_endpoints { corner margin } {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    lappend pins [get_full_name [$path pin]]
-  }
-  return [lsort -unique $pins]
-}
-
-proc report_eco { stage } {
-  foreach corner $::env(CORNERS) {
-    puts [format "eco %s %s: worst hold slack %.1f ps, %d hold endpoints below 0" $stage $corner \
-      [sta::worst_slack -min -corner $corner] [llength [hold_endpoints $corner 0]]]
-  }
-  puts [format "eco %s: %d slew and %d capacitance violations, worst slew slack %.1f ps" $stage \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_slew_check_slack]]
-}
+source [file join [file dirname [info script]] eco_timing.tcl]
 
 proc cell_masters { block } {
   set masters [dict create]
@@ -337,6 +321,16 @@ if { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] && $::env(ECO_SETUP_MARGIN)
 set hold_margin [expr { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 5 }]
 set step_masters [cell_masters $block]
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+
+# chains of hold buffers merged into delay cells and spare ones removed, on the
+# base's round only (flow/hold_chains.tcl), then the repair again for what
+# that leaves short
+if { [env_var_exists_and_non_empty ECO_HOLD_CHAINS] } {
+  source [file join [file dirname [info script]] hold_chains.tcl]
+  hold_chains_merge $block $::env(HOLD_CHAIN_SETUP_FLOOR)
+  hold_buffers_trim $block $::env(HOLD_TRIM_SLACK)
+  log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+}
 lassign [count_changes $block $step_masters] hold_buffers hold_resized
 
 # repair_timing leaves some endpoints short (RSZ-0064); each gets a delay cell
@@ -529,12 +523,3 @@ puts "eco: $added cells added and $resized resized in all, fillers excluded"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# the repaired design with its own extraction, read for every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_0_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco.spef
-}
-report_eco after

@@ -2,9 +2,15 @@ read_db $::env(HOLD_ODB)
 set block [ord::get_db_block]
 set limit $::env(HOLD_BUFFER_LIMIT)
 
-# Repair names its hold buffers hold<N>. Each buffer is sorted by the pin that
-# its chain of hold buffers finally drives: a scan input, a memory input, an
-# output port or any other functional pin.
+# Repair names its hold buffers hold<N>, and the ECO rounds name the delay
+# cells that they add for hold <prefix>_delay_<N> (eco_hold_delay_1,
+# eco_eco1_r1_delay_1). Each is sorted by the pin that its chain of hold
+# cells finally drives: a scan input, a memory input, an output port or any
+# other functional pin.
+proc is_hold_cell { name } {
+  return [expr {[string match hold* $name] || [string match eco_*_delay_* $name]}]
+}
+
 proc final_loads { net depth } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -12,7 +18,7 @@ proc final_loads { net depth } {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match hold* [$inst getName]] && $depth < 100} {
+    if {[is_hold_cell [$inst getName]] && $depth < 100} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[final_loads [$output getNet] [expr {$depth + 1}]]
@@ -31,7 +37,7 @@ proc final_loads { net depth } {
 set counts [dict create scan 0 memory 0 port 0 other 0 unloaded 0]
 set total 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
+  if {![is_hold_cell [$inst getName]]} {
     continue
   }
   incr total

@@ -25,6 +25,10 @@ proc unit { name } {
   return $top
 }
 
+proc is_hold_cell { name } {
+  return [expr {[string match hold* $name] || [string match eco_*_delay_* $name]}]
+}
+
 proc input_net { inst } {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -50,7 +54,7 @@ proc final_loads { net depth } {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match hold* [$inst getName]] && $depth < 100} {
+    if {[is_hold_cell [$inst getName]] && $depth < 100} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[final_loads [$output getNet] [expr {$depth + 1}]]
@@ -69,7 +73,7 @@ proc final_loads { net depth } {
 set groups [dict create]
 set total 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
+  if {![is_hold_cell [$inst getName]]} {
     continue
   }
   incr total
@@ -86,7 +90,7 @@ foreach inst [$block getInsts] {
       set source [expr {[llength [$net getBTerms]] ? "port" : "undriven"}]
       break
     }
-    if {[string match hold* [$drv getName]]} {
+    if {[is_hold_cell [$drv getName]]} {
       set head $drv
       continue
     }
