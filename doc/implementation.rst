@@ -271,11 +271,13 @@ Detailed routing, filling and the final stage follow the stock flow. The final r
 ECO round
 ~~~~~~~~~
 
-The last hold and slew misses appear only with the routed wires, so ``flow/eco_repair.tcl`` repairs them on the routed database after the final stage (``make final`` runs it as ``make -f flow/Makefile eco-repair``, at a pinned NUM_CORES). It reads the final database and its SPEF for each corner and removes the fillers. repair_design then works to a 10% slew and capacitance margin and repair_timing to a 5 ps hold margin, with the changed nets estimated from placement and the others keeping their extracted parasitics. An endpoint that repair_timing leaves short (RSZ-0064) gets an HB1xp67 delay cell by insert_buffer, if its setup slack is at least 50 ps. Every unchanged cell is LOCKED around detailed_placement, so only new and resized cells move. The nets whose pins were added, removed, resized or moved lose their wires, and ``flow/eco_route.tcl`` routes them alone against the wires of every other net, which it holds unchanged. A plain detailed_route on the routed database reroutes the whole die from its first iteration (run 7b: 69 minutes an iteration at 37.3 GB) and stopped there on a pin that the round had not touched (DRT-1231).
+The last hold and slew misses appear only with the routed wires, so ``flow/eco_repair.tcl`` repairs them on the routed database after the final stage (``make final`` runs it twice as ``make -f flow/Makefile eco-repair``, at a pinned NUM_CORES). It reads the final database and its SPEF for each corner and removes the fillers. repair_design then works to a 10% slew and capacitance margin and repair_timing to a 5 ps hold margin, with the changed nets estimated from placement and the others keeping their extracted parasitics. An endpoint that repair_timing leaves short (RSZ-0064) gets an HB1xp67 delay cell by insert_buffer, if its setup slack is at least 50 ps. Every unchanged cell is LOCKED around detailed_placement, so only new and resized cells move. The nets whose pins were added, removed, resized or moved lose their wires, and ``flow/eco_route.tcl`` routes them alone against the wires of every other net, which it holds unchanged. A plain detailed_route on the routed database reroutes the whole die from its first iteration (run 7b: 69 minutes an iteration at 37.3 GB) and stopped there on a pin that the round had not touched (DRT-1231).
+
+Hold repair strings BUFx2 cells of 12 to 14 ps each at FF, because the platform's dont-use list bars the library's HB delay cells together with its other xp67 cells. On the database of run 9, 1,341 of the 3,740 chains of hold buffers held two to five of them. The base therefore runs two rounds. The first (variant base_hold, ECO_HOLD_CHAINS set) merges, after its hold repair, each such chain into one delay cell (``flow/hold_chains.tcl``): HB3xp67 (27 to 31 ps at FF) for two buffers, HB4xp67 (32 to 40 ps) for three, and HB4xp67 followed by HB2xp67 or HB3xp67 for four or five. The chain's first buffer keeps its name and takes the delay cell, placed at the chain's middle, and the other buffers go with their nets. A chain whose end has less than 50 ps of setup slack is left as it is, since a delay cell is 10 to 15 ps slower at SS than the buffers that it replaces. A single hold buffer whose output keeps 25 ps of hold slack at every corner is removed as well, and repair_timing then repairs hold again for what the merge leaves short. The chains are rewired by connecting pins and not by remove_buffers, because the round's incremental global router stops on remove_buffers' net merge (GRT-0703). The route of the first round releases the held nets whose M2 wires cross a pin of a new or moved cell (1,424 in run 16), and a rerouted net can come out longer. In run 16 one 63-load net went from 293 to 342 ps of slew at SS. The second round (base_hold to base_eco, without the merge) repairs such misses on the routed database in the same way. The revisions' rounds never merge, since every cell that they change counts against their budget.
 
 ``flow/eco_route.tcl`` writes the design as DEF and starts a scratch OpenROAD session from it (a session started from the database crashed). The scratch session removes the cells outside a box around the changed nets' pins with a 5 um margin (ECO_ROUTE_MARGIN), shrinks the die to that box and the cells kept, cuts the supply wires to it, and turns every routed net into a special net whose shapes are its wire shapes in the die, so that the router keeps them. The patches of a wire (RECT in the DEF, such as minimum-area patches) are read from its wire data and kept too, because odb's path iterator leaves them out; without them the route of run 8 put 91 line ends and corners of changed nets within spacing of held patches, which sign-off found (Taveta-DMB runs, run 9). It runs pin access, a global route that may go over capacity, and detailed_route without its own pin access, and writes the changed nets' wires as decoded. The main session encodes them into the database again. Before the first scratch session two kinds of held nets are released to the route, since the router cannot move a held wire: those whose M1 or V1 shapes lie on a new or moved cell (the caller lists these cells in ECO_ROUTE_CELLS), and those whose M2 wires cross a signal pin of such a cell and so take its via positions. The changed nets are grouped by tiles of ECO_ROUTE_GROUP_UM (185 um, so two rows), each group routed in a scratch session of its own with the groups before it held. A scratch route stops after 10 iterations (ECO_ROUTE_END_ITER), since a short against a held wire does not go by iterations; in run 8 one such route stayed at 6 M2 shorts from its fifth iteration on.
 
-Each group's result is checked in a separate session (the router keeps the design of its first check in a session): every changed net has a wire that joins all its pins, every held wire has the same encoding as before the route (length and CRC of its data), no net but those of later groups lacks a wire, the changed nets have no antenna violation, and drt::check_drc around each changed net's pins and wires, in boxes one micron larger, finds no marker on a changed net of a type that it does not also report between held wires alone in the same boxes. drt::check_drc reports end-of-line, spacing and corner markers on wiring that the router finished clean (run 8: 387 in the boxes of one group), so markers of those types on a changed net are listed and do not fail; this is weaker than a clean check, and the sign-off DRC deck on the GDS is what judges them. A held net in a violation with a changed net, in the scratch route or in that check, is released and routed again, at most three sessions a group. The check was seen to fail on a copy with one held wire altered and on one with a changed net cut, in the test that came with the script (117 nets in a 20 x 20 um cluster of run 7b, 26 minutes at 5.0 GB; that build is not kept). On the kit's asap7 example design (gcd) it passed a route of 16 new buffers in four groups, with only the check_drc markers that the example's stock final database also has, where the first version without the release of held pin-access shapes left M1 shorts against the new cells. On a copy of that result with one new buffer moved a micron onto its neighbours, the check failed on 8 markers on changed nets (shorts and minimum area) and 2 open pins. The round then fills, connects the supplies, writes ``6_1_fill.odb`` of the variant base_eco, and the stock final report and GDS follow there. The final database of the base is that of base_eco.
+Each group's result is checked in a separate session (the router keeps the design of its first check in a session): every changed net has a wire that joins all its pins, every held wire has the same encoding as before the route (length and CRC of its data), no net but those of later groups lacks a wire, the changed nets have no antenna violation, and drt::check_drc around each changed net's pins and wires, in boxes one micron larger, finds no marker on a changed net of a type that it does not also report between held wires alone in the same boxes. drt::check_drc reports end-of-line, spacing and corner markers on wiring that the router finished clean (run 8: 387 in the boxes of one group), so markers of those types on a changed net are listed and do not fail; this is weaker than a clean check, and the sign-off DRC deck on the GDS is what judges them. A held net in a violation with a changed net, in the scratch route or in that check, is released and routed again, at most three sessions a group. The check was seen to fail on a copy with one held wire altered and on one with a changed net cut, in the test that came with the script (117 nets in a 20 x 20 um cluster of run 7b, 26 minutes at 5.0 GB; that build is not kept). On the kit's asap7 example design (gcd) it passed a route of 16 new buffers in four groups, with only the check_drc markers that the example's stock final database also has, where the first version without the release of held pin-access shapes left M1 shorts against the new cells. On a copy of that result with one new buffer moved a micron onto its neighbours, the check failed on 8 markers on changed nets (shorts and minimum area) and 2 open pins. Each round then fills, connects the supplies and writes ``6_1_fill.odb`` of its variant (base_hold, then base_eco), and the stock final report and GDS follow there. The final database of the base is that of base_eco.
 
 Constraints
 -----------
@@ -487,7 +489,7 @@ Scan shift
 Results so far
 ~~~~~~~~~~~~~~
 
-The own checks last ran on the stock final database of run 7b, with its extracted SPEF, its netlist and its scan chain file (``make -k own-checks FINAL_VARIANT=base``). The memory figures rest on the typical memory views, so they are estimates.
+The own checks last ran on run 16's base_eco, the database of the second netlist freeze, with its extracted SPEF, its netlist and its scan chain file (``make -k own-checks``). The memory figures rest on the typical memory views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -495,15 +497,15 @@ The own checks last ran on the stock final database of run 7b, with its extracte
    * - Check
      - Result
    * - clock-report, SS
-     - skew 74.3 ps (flops 50.2, memories 69.6), insertion 497.0 ps, within the 100 ps bar
+     - skew 75.5 ps (flops 51.5, memories 69.2), insertion 498.2 ps, within the 100 ps bar
    * - clock-report, TT
-     - skew 54.1 ps, insertion 370.8 ps, within 80 ps
+     - skew 54.1 ps, insertion 371.6 ps, within 80 ps
    * - clock-report, FF
-     - skew 45.8 ps, insertion 300.1 ps, within 65 ps
+     - skew 45.7 ps, insertion 300.8 ps, within 65 ps
    * - check-final
-     - SLVT 8.1% of 87,384 cells (6.4% of the area), 968 of 2,886 M7 tracks reserved (33.5%) with none of 3,764 routed M7 signal shapes in them, height over width 1.5000
+     - SLVT 8.3% of 86,008 cells (6.4% of the area), 968 of 2,886 M7 tracks reserved (33.5%) with none of 3,747 routed M7 signal shapes in them, height over width 1.5000
    * - hold-buffers
-     - 5,342 (scan links 1,220, memory inputs 732, other 3,390), over the 4,000 bar
+     - 3,873 (scan links 844, memory inputs 668, other 2,361), within the 4,000 bar; 5,701 on run 9's database before the merge of hold chains
    * - xprop
      - no unknown control output in 64 cycles, RTL and final netlist
    * - scan-shift
@@ -512,7 +514,7 @@ The own checks last ran on the stock final database of run 7b, with its extracte
 Status
 ------
 
-Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan order by clock leaf and the memory clock advance to a routed database with 0 router violations, and run 8 rebuilt it on 14 threads for the detailed route (1 h 36 min). Its stock final database left hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins at SS) to the ECO round. Run 9's ECO round, with the route of the changed nets alone against the held wiring and its patches, wrote base_eco, which ends SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and is the frozen database of the netlist freeze (Taveta-DMB runs, run 9). The figures below are those of run 7b's flow up to the stock final database, which runs 8 and 9 repeated.
+Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan order by clock leaf and the memory clock advance to a routed database with 0 router violations, and run 8 rebuilt it on 14 threads for the detailed route (1 h 36 min). Its stock final database left hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins at SS) to the ECO round. Run 9's ECO round, with the route of the changed nets alone against the held wiring and its patches, wrote base_eco, which ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was the frozen database of release 1.0 (Taveta-DMB runs, run 9). Run 16 added the merge of hold chains in a first round and a second round after it, and its base_eco is the frozen database now (Taveta-DMB runs, run 16). The figures below are those of run 7b's flow up to the stock final database, which runs 8 and 9 repeated.
 
 .. list-table::
    :header-rows: 1
@@ -542,4 +544,4 @@ Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan ord
    * - run times on 8 threads
      - synthesis to placement 21.3 min, tree 11 min, global route with repair 24.8 min, detailed route 3 h 38 min at 35.3 GB, final stage 11 min, full sign-off 40.6 min on 8 jobs at 12.4 GB (run 7b); detailed route 1 h 36 min at 38.9 GB on 14 threads and the ECO round 1 h 30 min with its route of the changed nets (run 8)
 
-The hold buffers that remain sit mostly on functional paths between registers of different clock leaves and from the input ports. The ECO round no longer repeats the detailed route over the whole die: it routes the changed nets alone against the held wiring of the others.
+The hold cells that remain sit mostly on functional paths between registers of different clock leaves and from the input ports, and after run 16's merge most of them are single buffers or delay cells. The ECO round no longer repeats the detailed route over the whole die: it routes the changed nets alone against the held wiring of the others.

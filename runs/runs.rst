@@ -204,3 +204,14 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 173 changed cells of 300
      - 12,337 um2 of cells
      - r13_release_eco1
+   * - 16
+     - d12926e (frozen), flow at b515d93
+     - two ECO rounds on run 13's stock final database, the first merging chains of hold buffers into delay cells; netlist frozen again
+     - +43.9 (sign-off, SS)
+     - 0
+     - +7.5 and +3.5 (sign-off, SS and FF), 3,873 hold cells
+     - 0
+     - SIGNOFF PASS, recorded in runs/signoff.csv; the first round alone failed on slew (15 pins on one rerouted net)
+     - 70,214 (sign-off size)
+     - 12,219 um2 of cells
+     - r14_hold_chains

@@ -6,24 +6,23 @@ Taveta-DMB is the displacement micro-map binner of a mobile GPU's tiler. It take
 
 The picture is the stock final database of run 7b, from the flow's final report ([runs/r05_closure.rst](runs/r05_closure.rst), which also has the congestion map).
 
-**Status: release 1.0.** The base and both late changes are signed off, each was rebuilt from a clean checkout by one make command, and `signoff run --release` ends SIGNOFF PASS on each rebuilt database. The release is the commit that carries this README; the figures below come from the runs and commits that each row names, and the release runs are recorded in [Run 15: taveta_dmb-eco1 rebuilt from a clean checkout, and release 1.0](runs/r13_release_eco1.rst).
+**Status: release 1.0, and the base frozen again in run 16.** Release 1.0 (tag v1.0) is the base and both late changes as rebuilt from a clean checkout in runs 13 to 15, each ending SIGNOFF PASS under `signoff run --release` ([Run 15: taveta_dmb-eco1 rebuilt from a clean checkout, and release 1.0](runs/r13_release_eco1.rst)). It missed the closure's hold-buffer bar. Run 16 met that bar on the base by merging chains of hold buffers into delay cells in its ECO rounds, and the netlist was frozen again on the result ([Run 16: hold chains merged into delay cells, and the base frozen again](runs/r14_hold_chains.rst)). The late changes have not yet been rebuilt on the new freeze.
 
-| Level | Final database | Rebuilt from a clean checkout by | Time and peak memory | signoff run --release | Run and commit |
+| Level | Final database | Rebuilt from a clean checkout by | Time and peak memory | signoff run | Run and commit |
 |---|---|---|---|---|---|
-| base | base_eco, the frozen database | `make signoff` (RTL to GDS, ECO round, freeze check, views, sign-off, own checks) | 5 h 52 min, 44.9 GB | SIGNOFF PASS, 29 checks | [run 13](runs/r11_clean_build.rst) at 7e0f46f; --release on the rebuilt database in [run 15](runs/r13_release_eco1.rst) at 0818a8a |
-| taveta_dmb-eco1 | eco1_r4 | `make eco1`, then `make handoff VARIANT=eco1 FINAL_VARIANT=eco1` | 3 h 45 min, 47.4 GB | SIGNOFF PASS, 30 checks | [run 15](runs/r13_release_eco1.rst) at 0818a8a |
-| taveta_dmb-eco2 | eco2_r2 | `make eco2`, then `make handoff VARIANT=eco2 FINAL_VARIANT=eco2` | 3 h 18 min, 45.7 GB | SIGNOFF PASS, 30 checks | [run 14](runs/r12_release_eco2.rst) at 216e8e4 |
+| base | base_eco, the frozen database (run 16) | `make signoff` (RTL to GDS, two ECO rounds, freeze check, views, sign-off, own checks) | not yet run in one piece with both rounds; run 16 ran the rounds on run 13's stock final database | SIGNOFF PASS, 29 checks (without --release) | run 16 |
+| taveta_dmb-eco1 | eco1_r4, on run 9's freeze | `make eco1`, then `make handoff VARIANT=eco1 FINAL_VARIANT=eco1` | 3 h 45 min, 47.4 GB | SIGNOFF PASS with --release, 30 checks (release 1.0) | [run 15](runs/r13_release_eco1.rst) at 0818a8a |
+| taveta_dmb-eco2 | eco2_r2, on run 9's freeze | `make eco2`, then `make handoff VARIANT=eco2 FINAL_VARIANT=eco2` | 3 h 18 min, 45.7 GB | SIGNOFF PASS with --release, 30 checks (release 1.0) | [run 14](runs/r12_release_eco2.rst) at 216e8e4 |
 
-Each rebuilt database equals the one that was signed off when it was first built: the base's netlist matches the freeze checksum and its DEF is run 9's byte for byte, and the revisions' DEF, netlist and scan chains are run 12's byte for byte, as are their committed views.
+Open:
 
-Open in release 1.0:
-
-- The hold-buffer bar of the closure issue is missed on the base and both revisions: 5,701 hold buffers against 4,000 (scan links 1,311, memory inputs 737, other functional paths 3,653; run 6 had 12,483). It stays in signoff/pending, and `make signoff` and `make revision-checks` end with an error on it. Meeting it needs another clock tree or placement of the base and a new netlist freeze.
-- taveta_dmb-eco2 keeps 10.8 ps of setup at SS with all 300 cells of its budget spent.
+- Both late changes must be rebuilt on the new freeze (`make revisions`, about nine hours). Until then their databases, views and figures are release 1.0's on run 9's freeze, where the hold-buffer bar is missed (5,701 against 4,000, listed in signoff/pending under each revision).
+- `make signoff` has not run in one piece with the two ECO rounds of run 16.
+- taveta_dmb-eco2 keeps 10.8 ps of setup at SS with all 300 cells of its budget spent (release 1.0).
 - The SRAM macros have only a typical Liberty view, so the figures that rest on them at SS and FF are estimates.
 - The Liberty views' output arcs are 0.1 to 2.9 ps earlier than the block (`make check-models`); allow 3 ps on the outputs for setup at the chip (Taveta-DMB integration, section Views).
 
-How it got here, in short: run 9 ran the scripted ECO round on the routed stock final database, and its base_eco ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was frozen ([run 9](runs/r07_frozen_base.rst)). Runs 10 to 12 built the two late changes on it, with timing rounds after each patch, until both ended SIGNOFF PASS: taveta_dmb-eco1 with +41.2 ps at SS and 173 changed cells, taveta_dmb-eco2 with +10.8 ps and 300 ([run 10](runs/r08_revisions.rst), [run 11](runs/r09_timing_rounds.rst), [run 12](runs/r10_path_placement.rst)). Run 13 rebuilt the base in one `make signoff` from a fresh clone. Run 14 found that the revisions repeat only at the thread count that built them (14, now ECO_CORES's default) and with the patch engine under a fixed hash seed, fixed both, rebuilt eco2 and added `make check-models`. Run 15 rebuilt eco1.
+How it got here, in short: run 9 ran the scripted ECO round on the routed stock final database, and its base_eco ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was frozen ([run 9](runs/r07_frozen_base.rst)). Runs 10 to 12 built the two late changes on it, with timing rounds after each patch, until both ended SIGNOFF PASS: taveta_dmb-eco1 with +41.2 ps at SS and 173 changed cells, taveta_dmb-eco2 with +10.8 ps and 300 ([run 10](runs/r08_revisions.rst), [run 11](runs/r09_timing_rounds.rst), [run 12](runs/r10_path_placement.rst)). Run 13 rebuilt the base in one `make signoff` from a fresh clone. Run 14 found that the revisions repeat only at the thread count that built them (14, now ECO_CORES's default) and with the patch engine under a fixed hash seed, fixed both, rebuilt eco2 and added `make check-models`. Run 15 rebuilt eco1. Run 16 merged the chains of hold buffers into delay cells in a first ECO round, repaired what its route moved in a second, and froze the base again with 3,873 hold cells.
 
 ## RTL freeze
 
@@ -31,36 +30,38 @@ The RTL was frozen at commit d12926e. From then on an RTL change needs a reason 
 
 ## Netlist freeze
 
-The netlist was frozen on the database that run 9 wrote with the flow of commit f8b47d4: build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb, the routed stock final database of the base after the scripted ECO round (hold and slew repair, the route of the changed nets alone, fill). `make final` rebuilds it from committed files, through `make synth`, `make floorplan`, `make place`, `make cts` and `make route` at their pinned thread counts (8 threads through global route, 14 for the detailed route and the ECO route). runs/frozen_netlist.sha256 holds the checksum of its netlist 6_final.v, and `make check-freeze` compares a rebuilt netlist with it (`make check-freeze-bad` shows it failing on a changed copy). Run 8 and run 9 wrote the same netlist from the same stock final database. Run 13 rebuilt it from synthesis in `make signoff`, from a fresh clone with an empty build folder, and `make check-freeze` passed: the netlist matches the checksum, and the DEF equals run 9's byte for byte. The two late changes start from this database (`make eco1`, `make eco2`), and from now on the base changes only for a reason from a report, a review or a failing test.
+The netlist is frozen on the database that run 16 wrote: build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb, the routed stock final database of the base after two scripted ECO rounds. The first (base_hold) repairs hold and slew, merges chains of hold buffers into delay cells and routes the changed nets alone; the second repairs what that route moved. `make final` rebuilds it from committed files, through `make synth`, `make floorplan`, `make place`, `make cts` and `make route` at their pinned thread counts (8 threads through global route and for the rounds' repairs, 14 for the detailed route and the rounds' routes). runs/frozen_netlist.sha256 holds the checksum of its netlist 6_final.v, and `make check-freeze` compares a rebuilt netlist with it (`make check-freeze-bad` shows it failing on a changed copy). In run 16 the rounds started from run 13's stock final database, and the second round's after-report was run by hand after its session ran out of memory there. That report now has a session of its own, and `make signoff` has not yet run in one piece with both rounds.
+
+The first freeze, of release 1.0, was run 9's base_eco with one ECO round (flow of commit f8b47d4, rebuilt in run 13). The reason for the second is the missed hold-buffer bar of the closure, reported by the own check hold-buffers. The late changes start from the frozen database (`make eco1`, `make eco2`), and from now on the base changes only for a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| clock | 1066.67 ps (937.5 MHz) at SS 0.63 V 100 C | sign-off setup slack +45.2 ps (SS), +159.1 (TT), +219.4 (FF) | run 9 base_eco, sign-off at a517271 |
-| hold | met at SS, TT and FF | sign-off +8.5, +6.1 and +2.9 ps at SS, TT and FF | run 9 base_eco, a517271 |
+| clock | 1066.67 ps (937.5 MHz) at SS 0.63 V 100 C | sign-off setup slack +43.9 ps (SS), +159.0 (TT), +219.5 (FF) | run 16 base_eco, sign-off at b515d93 |
+| hold | met at SS, TT and FF | sign-off +7.5, +5.9 and +3.5 ps at SS, TT and FF | run 16 base_eco, b515d93 |
 | setup and hold uncertainty | 32 ps and 8 ps | in every SDC, held by the sign-off sdc check | constraints/ |
-| sustained node rate (bench_node_rate_milli) | at least 900 | 966 (lowest lane 950) | sign-off bench check, +test=workload, a517271 |
+| sustained node rate (bench_node_rate_milli) | at least 900 | 966 (lowest lane 950) | sign-off bench check, +test=workload, b515d93 |
 | records per beat | not bounded | 2807 per thousand beats | same run |
-| west, east and sideband port budgets | 427, 533 and 587 ps | met in the sign-off slack check, port skew 17.7 ps at SS | run 9 base_eco, a517271 |
+| west, east and sideband port budgets | 427, 533 and 587 ps | met in the sign-off slack check, port skew 18.2 ps at SS | run 16 base_eco, b515d93 |
 | outline | 3:2, long edges west and east, 46% utilization, fixed at RTL freeze | core 182.52 x 273.78 um, die 184.68 x 277.02 um (51,160 um2), height over width 1.5000 | run 7b, sign-off placement and own check-final |
-| signal layers | M1 to M7, a third of M7 kept free | no signal above M7 (sign-off routing); 968 of 2,886 M7 tracks reserved (33.5%); 0 of 3,656 M7 signal shapes in the stripes, read from the routed wires | run 9 base_eco, own check-final |
-| cells | about 50,000 planned, 100,000 ceiling | 73,651 synthesized; 87,833 placed cells in the final database as sign-off counts them | run 9 base_eco, sign-off |
-| hold buffers | below 4,000 (closure issue) | 5,701 (scan links 1,311, memory inputs 737, other 3,653): 5,342 from the flow and 359 from the ECO round; a miss; run 6 had 12,483 | run 9 base_eco, own hold-buffers |
-| SLVT share | at most 35% of cells | 8.1% of cells, 6.3% of their area | run 9 base_eco, own check-final |
-| clock skew | 100, 80 and 65 ps at SS, TT and FF over flops and memory pins (specification, Clocks, reset and test) | 75.2, 54.1 and 45.7 ps, mean insertion 497.6, 371.2 and 300.5 ps | run 9 base_eco, own clock-report |
-| clock slew | 60 ps | 57.8 ps | run 9 base_eco, sign-off clocks |
-| slew | 320 ps | no pin over at SS | run 9 base_eco, sign-off electrical |
-| scan | 16 chains, none ending on a synchronizer | 16 chains of 885 or 886 flops, every chain shifts a random pattern | run 9 base_eco, own scan-shift |
-| control outputs after reset | none unknown (four-state) | none unknown in 64 cycles after a 4-edge reset, RTL and final netlist | run 9 base_eco, own xprop |
-| late-change paths | about 100 ps of setup slack at SS (closure issue) | 319.1 to 384.2 ps into the decision, 283.6 ps through the grants, 259.2 ps at the bank addresses | run 7b, own late-paths (not repeated on run 9, whose placement is the same) |
-| power | not bounded | 139.2 mW in the workload at TT | run 9 base_eco, sign-off power |
-| static IR drop | 3% per rail, 2 mW per macro | 2.52% (17.7 mV) | run 9 base_eco, sign-off ir |
-| DRC, LVS, antennas | clean | DRC, LVS and routing pass, on the sampled windows and tiles and on a second draw (--seed 2); the kit has no antenna rules | run 9 base_eco, sign-off |
+| signal layers | M1 to M7, a third of M7 kept free | no signal above M7 (sign-off routing); 968 of 2,886 M7 tracks reserved (33.5%); 0 of 3,747 M7 signal shapes in the stripes, read from the routed wires | run 16 base_eco, own check-final |
+| cells | about 50,000 planned, 100,000 ceiling | 73,651 synthesized; 70,214 in the final database with buffers and ties aside (sign-off size), 86,008 standard cells with them (own check-final) | run 16 base_eco |
+| hold buffers | below 4,000 (closure issue) | 3,873 hold cells (scan links 844, memory inputs 668, other 2,361), of which 1,396 are delay cells merged from chains of hold buffers; met. Run 9 had 5,701 and run 6 12,483 | run 16 base_eco, own hold-buffers |
+| SLVT share | at most 35% of cells | 8.3% of cells, 6.4% of their area | run 16 base_eco, own check-final |
+| clock skew | 100, 80 and 65 ps at SS, TT and FF over flops and memory pins (specification, Clocks, reset and test) | 75.5, 54.1 and 45.7 ps, mean insertion 498.2, 371.6 and 300.8 ps | run 16 base_eco, own clock-report |
+| clock slew | 60 ps | 59.4 ps at TT | run 16 base_eco, sign-off clocks |
+| slew | 320 ps | no pin over, worst 285.4 ps at SS | run 16 base_eco, sign-off electrical |
+| scan | 16 chains, none ending on a synchronizer | 16 chains of 885 or 886 flops, every chain shifts a random pattern | run 16 base_eco, own scan-shift |
+| control outputs after reset | none unknown (four-state) | none unknown in 64 cycles after a 4-edge reset, RTL and final netlist | run 16 base_eco, own xprop |
+| late-change paths | about 100 ps of setup slack at SS (closure issue) | 319.1 to 384.2 ps into the decision, 283.6 ps through the grants, 259.2 ps at the bank addresses | run 7b, own late-paths (not repeated on runs 9 and 16, whose placement is the same but for the ECO rounds' cells) |
+| power | not bounded | 139.1 mW in the workload at TT | run 16 base_eco, sign-off power |
+| static IR drop | 3% per rail, 2 mW per macro | 2.52% (17.7 mV) | run 16 base_eco, sign-off ir |
+| DRC, LVS, antennas | clean | DRC, LVS and routing pass on the sampled windows and tiles (run 16); run 9's database also passed a second draw (--seed 2), not repeated on run 16's; the kit has no antenna rules | run 16 base_eco, sign-off |
 
 Figures that rest on the SRAM macros are estimates, because the macros have only a typical Liberty view.
 
-Both late changes are signed off (run 12, [runs/r10_path_placement.rst](runs/r10_path_placement.rst)). The figures are sign-off's:
+Both late changes were signed off on run 9's freeze (run 12, [runs/r10_path_placement.rst](runs/r10_path_placement.rst)) and are part of release 1.0; they have not been rebuilt on run 16's. The figures are sign-off's:
 
 | Target | taveta_dmb-eco1 (eco1_r4, run 12) | taveta_dmb-eco2 (eco2_r2, run 12) |
 |---|---|---|
@@ -104,13 +105,13 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make cases` | regenerates tests/cases/ from tests/generate_cases.py |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, each from the saved database of the one before; `make -f flow/Makefile redo-global-route` and the other redo targets restart one step |
-| `make signoff` | the base from RTL to GDS with the ECO round (make final), the freeze check, the base's hand-off views and their model check, the full `signoff run` of the base and the own checks, about six hours on this machine (5 h 52 min in run 13); SIGNOFF_ARGS goes to `signoff run` (for example `-j 7 --record`) |
+| `make signoff` | the base from RTL to GDS with the two ECO rounds (make final), the freeze check, the base's hand-off views and their model check, the full `signoff run` of the base and the own checks, about seven hours on this machine (5 h 52 min with one ECO round in run 13, and the second round of run 16 took about 70 minutes more with its final report); SIGNOFF_ARGS goes to `signoff run` (for example `-j 7 --record`) |
 | `make revisions` | both late changes on the frozen database that make final or make signoff wrote (make eco1, make eco2), each with its hand-off views, its `signoff run`, its model check and its own checks (make revision-checks), one after the other, since each round needs most of the machine's memory: about nine hours (runs 14 and 15) |
-| `make release` | make signoff and make revisions with `signoff run --release`, about fifteen hours; release 1.0 was built from a clean checkout in three parts instead ([runs 13 to 15](runs/r13_release_eco1.rst)) |
+| `make release` | make signoff and make revisions with `signoff run --release`, about sixteen hours; release 1.0 was built from a clean checkout in three parts instead ([runs 13 to 15](runs/r13_release_eco1.rst)) |
 | `make own-checks` | the project's own checks on the final database and netlist: clock skew and insertion at SS, TT and FF (clock-report), SLVT share, M7 reserve, outline aspect and utilization (check-final), hold buffers by kind (hold-buffers), the four-state simulation (xprop) and the scan shift simulation (scan-shift); each writes its figure to signoff/pending while it misses. `FINAL_VARIANT=base` runs them on the stock final database |
 | `make hold-groups` | the hold buffers of the final database grouped by the unit that drives each chain and the unit and pin that it delays (flow/hold_groups.tcl), a report for the hold-buffer work and not a check |
 | `make own-checks-bad` | each own check on a bad input, passing only if the check fails |
-| `make -f flow/Makefile eco-repair` | the ECO round on the routed database of the base (hold and slew repair, the route of the changed nets alone by flow/eco_route.tcl, fill), into the variant base_eco; `make final` runs it after the stock final stage |
+| `make -f flow/Makefile eco-repair` | an ECO round on the routed database of ECO_BASE_VARIANT (hold and slew repair, with ECO_HOLD_CHAINS=1 the merge of hold chains into delay cells by flow/hold_chains.tcl, the route of the changed nets alone by flow/eco_route.tcl, fill, then the after-report by flow/eco_report.tcl in a session of its own), into ECO_VARIANT; `make final` runs it twice after the stock final stage, base to base_hold with the merge and base_hold to base_eco without |
 | `make -f flow/Makefile repair-trial TRIAL_BASE_VARIANT=eco2_patch TRIAL_SETUP_MARGIN=15` | a repair trial on a routed database with its own SPEF: slew and setup repair, without a route and with nothing written, reporting the slack and the cells that the repairs would add and resize, and with ECO_PATCH_CHANGES their cost against the frozen database (flow/repair_trial.tcl) |
 | `make eco-route-test`, `make eco-route-test-bad` | the ECO route on the platform's asap7 gcd example (new buffers in four groups), and its check failing on a copy with one new buffer moved onto its neighbours |
 | `make late-paths` | setup slack at SS of the paths that the two late changes lengthen, on the final database with its SPEF |
