@@ -116,6 +116,8 @@ Hold buffers by kind
 
 The memory inputs need 50 ps of hold at every corner and are clocked 40 ps ahead of the flops that drive them, so most of their 668 cells are single delay cells or buffers that no merge can remove. The merged cells add the same delay with fewer cells: 1,396 delay cells stand for 3,263 BUFx2 cells.
 
+``make hold-groups`` on the new base_eco gives the largest groups by the unit that drives each chain: 668 on memory inputs after unnamed logic, 414 on other paths from unnamed logic, 311 from input ports (773 on run 9's database), 289 on scan links from the emit crossbar and 285 from the lane fetch units.
+
 Sign-off of the new freeze
 --------------------------
 
