@@ -37,16 +37,16 @@ function:
 synth floorplan place cts route timing flow-ci check-floorplan check-constraints:
 	$(FLOW) $@
 
-# The stock final stage, then two scripted ECO rounds on its routed database
-# (hold and slew repair, incremental route, fill). The first also merges
-# chains of hold buffers into delay cells (base_hold). Its route moves nets
-# that cross the new cells, and the second repairs what that leaves, such as
-# the 15 pins over the slew limit on a 63-load net in run 16, and writes the
-# final database of the base as the variant base_eco.
+# The stock final stage, then the scripted ECO round on its routed database
+# (hold and slew repair, incremental route, fill), which writes the final
+# database of the base as the variant base_eco. Hold is repaired with the
+# library's delay cells at the tree stage and in the round
+# (flow/hold_repair.tcl), so that no chains of hold buffers are left to merge;
+# run 16 merged them in a first ECO round (ECO_HOLD_CHAINS=1), whose route
+# then needed a second round, and the base took about seven hours.
 final:
 	$(FLOW) final
-	$(FLOW) eco-repair ECO_BASE_VARIANT=base ECO_VARIANT=base_hold ECO_HOLD_CHAINS=1
-	$(FLOW) eco-repair ECO_BASE_VARIANT=base_hold ECO_VARIANT=$(FINAL_VARIANT) ECO_CELL_PREFIX=eco_final
+	$(FLOW) eco-repair ECO_BASE_VARIANT=base ECO_VARIANT=$(FINAL_VARIANT)
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(CI_ODB)
@@ -57,20 +57,30 @@ ci: model check-cases function flow-ci
 # The base from RTL to GDS with the ECO round, the freeze check, its hand-off
 # views, then sign-off and the own checks, which all run whatever the others
 # give. SIGNOFF_ARGS goes to each signoff run (for example -j 7 --record, or
-# --release). The base alone takes about seven hours with its two ECO rounds
-# (runs 13 and 16); with both revisions on this machine's memory (make
-# revisions, each revision's rounds one at a time) the whole build takes
-# about sixteen, longer than one working session.
+# --release). The base took 5 h 52 min with one ECO round in run 13; with
+# both revisions on this machine's memory (make revisions, each revision's
+# rounds one at a time) the whole build takes about fifteen hours, longer
+# than one working session.
 REVISIONS = eco1 eco2
 SIGNOFF_ARGS ?=
 
+# The model check and the own checks run beside the signoff run, each into a
+# log of its own that is printed when it ends (about 25 minutes saved against
+# one after the other in run 16).
+SIGNOFF_LOGS = build/signoff-logs
 signoff: final
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) check-freeze || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) check-models || status=1; \
+	$(MAKE) check-models > $(SIGNOFF_LOGS)/check-models.log 2>&1 & models=$$!; \
+	$(MAKE) -k own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	wait $$models || { status=1; echo "make signoff: check-models failed"; }; \
+	cat $(SIGNOFF_LOGS)/check-models.log; \
+	wait $$own || { status=1; echo "make signoff: own-checks failed"; }; \
+	cat $(SIGNOFF_LOGS)/own-checks.log; \
 	exit $$status
 
 # the two late changes on the frozen database that make final or make signoff

@@ -9,6 +9,9 @@ estimate_parasitics -placement
 source $::flow_scripts/clock_balance.tcl
 estimate_parasitics -placement
 
-repair_timing_helper
+# setup first, then hold with the library's delay cells (flow/hold_repair.tcl)
+source $::flow_scripts/hold_repair.tcl
+repair_timing_helper -setup
+repair_hold_delay_cells repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -79,6 +79,11 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # the ECO round on the routed database takes what routing moves, so the
 # tree and global route stages repair hold to a small margin
 export HOLD_SLACK_MARGIN = 5
+# hold repair at the tree stage and in the ECO rounds may use the library's
+# delay cells, which the platform's dont-use list bars with the other xp67
+# cells (flow/hold_repair.tcl); the global route stage's repair keeps the
+# stock buffers
+export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STAGE = 40
 export CLOCK_BALANCE_PASSES = 3

@@ -317,10 +317,12 @@ if { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] && $::env(ECO_SETUP_MARGIN)
   }
 }
 
-# hold
+# hold, with the library's delay cells where HOLD_DELAY_CELLS names them
+# (flow/hold_repair.tcl)
+source [file join [file dirname [info script]] hold_repair.tcl]
 set hold_margin [expr { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 5 }]
 set step_masters [cell_masters $block]
-log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold_delay_cells log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 
 # chains of hold buffers merged into delay cells and spare ones removed, on the
 # base's round only (flow/hold_chains.tcl), then the repair again for what
@@ -329,7 +331,7 @@ if { [env_var_exists_and_non_empty ECO_HOLD_CHAINS] } {
   source [file join [file dirname [info script]] hold_chains.tcl]
   hold_chains_merge $block $::env(HOLD_CHAIN_SETUP_FLOOR)
   hold_buffers_trim $block $::env(HOLD_TRIM_SLACK)
-  log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_hold_delay_cells log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 }
 lassign [count_changes $block $step_masters] hold_buffers hold_resized
 
