@@ -705,6 +705,11 @@ if { [env_var_exists_and_non_empty ECO_ROUTE_SCRATCH] } {
           puts $stream [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
         } $odb::dbWireDecoder_BTERM {
           puts $stream [list bterm [[$decoder getBTerm] getName]]
+        } $odb::dbWireDecoder_RULE {
+          # the non-default rule of the path or branch just begun, as on a
+          # clock net that the route released (run 17)
+          set rule [$decoder getRule]
+          puts $stream [list rule [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
         } default {
           error "eco route: net $name has wire code $code, which is not copied"
         }
@@ -1019,8 +1024,33 @@ if { ![env_var_equals ECO_ROUTE_CHECK 1] } {
         set encoder [odb::dbWireEncoder]
         set copied_lengths [dict create]
         set net "NULL"
+        # a path or branch begins when the next line shows whether it has a
+        # non-default rule, which the decoder gives right after it
+        set pending {}
         foreach line [concat $wire_lines [list end]] {
           set values [lassign $line code]
+          if { [llength $pending] > 0 } {
+            set start [lassign $pending kind]
+            if { $code eq "rule" } {
+              lassign $values rule_name rule_layer
+              set ndr [$block findNonDefaultRule $rule_name]
+              if { $ndr eq "NULL" || [set layer_rule [$ndr getLayerRule [$tech findLayer $rule_layer]]] eq "NULL" } {
+                error "eco route: net [$net getName] has the rule $rule_name on $rule_layer, which the database lacks"
+              }
+              lappend start $layer_rule
+            }
+            if { $kind eq "path" } {
+              $encoder newPath [$tech findLayer [lindex $start 0]] {*}[lrange $start 1 end]
+            } else {
+              $encoder newPath [dict get $junctions [lindex $start 0]] {*}[lrange $start 1 end]
+            }
+            set pending {}
+            if { $code eq "rule" } {
+              continue
+            }
+          } elseif { $code eq "rule" } {
+            error "eco route: net [expr { $net eq "NULL" ? "?" : [$net getName] }] has a rule that follows no path"
+          }
           if { $code in {net end block_via} && $net ne "NULL" } {
             $encoder end
             set net "NULL"
@@ -1036,12 +1066,10 @@ if { ![env_var_equals ECO_ROUTE_CHECK 1] } {
               set junctions [dict create]
             }
             path {
-              lassign $values layer type
-              $encoder newPath [$tech findLayer $layer] $type
+              set pending [list path {*}$values]
             }
             junction {
-              lassign $values junction type
-              $encoder newPath [dict get $junctions $junction] $type
+              set pending [list junction {*}$values]
             }
             point {
               lassign $values x y junction
