@@ -37,16 +37,18 @@ function:
 synth floorplan place cts route timing flow-ci check-floorplan check-constraints:
 	$(FLOW) $@
 
-# The stock final stage, then the scripted ECO round on its routed database
-# (hold and slew repair, incremental route, fill), which writes the final
-# database of the base as the variant base_eco. Hold is repaired with the
-# library's delay cells at the tree stage and in the round
-# (flow/hold_repair.tcl), so that no chains of hold buffers are left to merge;
-# run 16 merged them in a first ECO round (ECO_HOLD_CHAINS=1), whose route
-# then needed a second round, and the base took about seven hours.
+# The stock final stage, then two scripted ECO rounds on its routed database
+# (hold and slew repair, incremental route, fill). Hold is repaired with the
+# library's delay cells at the tree stage and in the rounds
+# (flow/hold_repair.tcl). The first round's route releases the held nets
+# whose wires cross its new cells, and a rerouted net can come out longer: in
+# run 17 one went to 361 ps of slew at SS (net8577, a BUFx2 with 9 loads), as
+# one had in run 16. The second round repairs such misses on the routed
+# database and writes the final database of the base as the variant base_eco.
 final:
 	$(FLOW) final
-	$(FLOW) eco-repair ECO_BASE_VARIANT=base ECO_VARIANT=$(FINAL_VARIANT)
+	$(FLOW) eco-repair ECO_BASE_VARIANT=base ECO_VARIANT=base_round1
+	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round1 ECO_VARIANT=$(FINAL_VARIANT) ECO_CELL_PREFIX=eco_final
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(CI_ODB)
@@ -54,13 +56,15 @@ early:
 ci: model check-cases function flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(CI_ODB)
 
-# The base from RTL to GDS with the ECO round, the freeze check, its hand-off
+# The base from RTL to GDS with the ECO rounds, the freeze check, its hand-off
 # views, then sign-off and the own checks, which all run whatever the others
 # give. SIGNOFF_ARGS goes to each signoff run (for example -j 7 --record, or
-# --release). The base took 5 h 52 min with one ECO round in run 13; with
-# both revisions on this machine's memory (make revisions, each revision's
-# rounds one at a time) the whole build takes about fifteen hours, longer
-# than one working session.
+# --release). The base is expected to take about five and a half hours (run
+# 17: 2 h 43 min to the stock final database, then about 77 minutes for a
+# round with its final report, and the second round's few nets); with both
+# revisions on this machine's memory (make revisions, each revision's rounds
+# one at a time) the whole build takes about fifteen hours, longer than one
+# working session.
 REVISIONS = eco1 eco2
 SIGNOFF_ARGS ?=
 

@@ -553,4 +553,4 @@ Open points
    * - late changes
      - The early emit and arbitration aging revisions get their own views from ``make handoff VARIANT=eco1`` and ``VARIANT=eco2`` on their databases, committed in views/eco1 and views/eco2 from run 12 (eco1's fourth and eco2's second timing round). Their ports, pins and stripes stay as in the base (sign-off's frozen check). Both revisions end SIGNOFF PASS (Taveta-DMB runs, run 12), with setup at SS of +41.2 ps on eco1 and +10.8 ps on eco2, so eco2 keeps the least margin of the three databases. Runs 14 and 15 rebuilt taveta_dmb-eco2 and taveta_dmb-eco1 by ``make eco2`` and ``make eco1`` alone from a clean checkout, with the same DEF, netlist and views, and ``signoff run --release`` ends SIGNOFF PASS on each rebuilt database. The views of both revisions pass ``make check-models`` at SS, TT and FF, with the same differences as the base's.
    * - release
-     - Release 1.0 (Taveta-DMB runs, run 15) is the base and both revisions as rebuilt from a clean checkout in runs 13 to 15, each ending SIGNOFF PASS under ``signoff run --release``. It ships with the hold-buffer bar of the closure missed (5,701 hold buffers against 4,000, on the base and both revisions); the buffers sit inside the block, and sign-off's timing, area and power figures include them. Run 16 froze the base again with 3,873 hold cells. The revisions in views/eco1 and views/eco2 are still release 1.0's, built on run 9's freeze, so a chip that takes all three levels together takes them from the release 1.0 tag until the revisions are rebuilt.
+     - Release 1.0 (Taveta-DMB runs, run 15) is the base and both revisions as rebuilt from a clean checkout in runs 13 to 15, each ending SIGNOFF PASS under ``signoff run --release``. It ships with the hold-buffer bar of the closure missed (5,701 hold buffers against 4,000, on the base and both revisions); the buffers sit inside the block, and sign-off's timing, area and power figures include them. Run 16 froze the base again with 3,873 hold cells. The revisions in views/eco1 and views/eco2 are still release 1.0's, built on run 9's freeze, so a chip that takes all three levels together takes them from the release 1.0 tag until the revisions are rebuilt. Run 17 changed the base's hold repair (Taveta-DMB runs, run 17); its database is not yet signed off and gives no views, and the views of the base stay run 16's until it is.

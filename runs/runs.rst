@@ -215,3 +215,14 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 70,214 (sign-off size)
      - 12,219 um2 of cells
      - r14_hold_chains
+   * - 17
+     - d12926e (frozen), flow at d4b066d and fcf4da3
+     - one make signoff from a fresh clone with hold repair by delay cells at the tree stage and one ECO round; stopped in the ECO round on a wire code that its route did not copy (fixed in fcf4da3), and the round ran again by hand on the run's stock final database
+     - +43.6 (sign-off slack, SS, after one round)
+     - 0
+     - +7.0 and +3.7 (final report, SS and FF), 2,907 hold cells
+     - 0
+     - not run; one pin over the slew limit (sign-off electrical, partial run)
+     - 85,037 standard cells (own check-final)
+     - 12,201 um2 of standard cells
+     - r15_delay_cell_hold
