@@ -60,7 +60,7 @@ ci: model check-cases function flow-ci
 # views, then sign-off and the own checks, which all run whatever the others
 # give. SIGNOFF_ARGS goes to each signoff run (for example -j 7 --record, or
 # --release). The base is expected to take about five and a half hours (run
-# 17: 2 h 43 min to the stock final database, then about 77 minutes for a
+# 17: 2 h 43 min to the stock final database, then about 70 minutes for a
 # round with its final report, and the second round's few nets); with both
 # revisions on this machine's memory (make revisions, each revision's rounds
 # one at a time) the whole build takes about fifteen hours, longer than one

@@ -16,7 +16,7 @@ The picture is the stock final database of run 7b, from the flow's final report 
 
 Open:
 
-- `make signoff` has not yet run in one piece to its end. Run 17's stopped in its ECO round on a wire code that the route did not copy (fixed in fcf4da3). The round ran again by hand on that run's stock final database and left one pin over the slew limit (place8593/A, 360.9 ps at SS against 320, on net8577, which its route had released and rerouted), so `make final` now runs a second round, which has not run with this flow. The next `make signoff` at the current commit is expected to take about five and a half hours (run 17: 2 h 43 min to the stock final database, 1 h 17 min for a round with its final report, and a second round of few nets), and its base_eco, if it ends SIGNOFF PASS, replaces run 16's as the frozen database. Until then `make check-freeze` fails on a base built at the current commit, since runs/frozen_netlist.sha256 holds run 16's checksum.
+- `make signoff` has not yet run in one piece to its end. Run 17's stopped in its ECO round on a wire code that the route did not copy (fixed in fcf4da3). The round ran again by hand on that run's stock final database and left one pin over the slew limit (place8593/A, 360.9 ps at SS against 320, on net8577, which its route had released and rerouted), so `make final` now runs a second round, which has not run with this flow. The next `make signoff` at the current commit is expected to take about five and a half hours (run 17: 2 h 43 min to the stock final database, 1 h 10 min for a round with its final report, and a second round of few nets), and its base_eco, if it ends SIGNOFF PASS, replaces run 16's as the frozen database. Until then `make check-freeze` fails on a base built at the current commit, since runs/frozen_netlist.sha256 holds run 16's checksum.
 - Both late changes must be rebuilt on the new freeze (`make revisions`, about nine hours). Until then their databases, views and figures are release 1.0's on run 9's freeze, where the hold-buffer bar is missed (5,701 against 4,000, listed in signoff/pending under each revision).
 - taveta_dmb-eco2 keeps 10.8 ps of setup at SS with all 300 cells of its budget spent (release 1.0).
 - The SRAM macros have only a typical Liberty view, so the figures that rest on them at SS and FF are estimates.
