@@ -79,6 +79,8 @@ module dmb_decoder #(
   reg          binning_empty_flop;
   reg          control_valid_flop;
   reg          control_marker_flop;
+  reg          marker_pending_flop;
+  reg          output_empty_flop;
   reg  [63:0]  control_record_flop;
   reg  [2:0]   load_enable_flop;
   reg  [32:0]  load_address_flop;
@@ -109,7 +111,9 @@ module dmb_decoder #(
   wire load_valid_block = load_block < 3'd6;
   wire triangle_drop    = ~resident_hit;
   wire control_free     = ~control_valid_flop | control_taken;
-  wire marker_hold      = control_valid_flop & control_marker_flop;
+  // packets behind a batch end wait from its take until its marker has been
+  // transferred at the output port
+  wire marker_hold      = marker_pending_flop;
 
   reg go;
 
@@ -119,8 +123,9 @@ module dmb_decoder #(
       TYPE_LOAD:      go = ~load_valid_block | slot_free;
       TYPE_CONFIG:    go = (&lane_idle) & distributor_empty;
       TYPE_READ:      go = control_free;
-      // the empty flag is a cycle old and misses a triangle taken in the last cycle
-      TYPE_BATCH_END: go = binning_empty_flop & ~accept_flop & control_free;
+      // the empty flags are a cycle old: accept_flop covers a triangle taken in
+      // the last cycle, and control_free a response that the packer takes now
+      TYPE_BATCH_END: go = binning_empty_flop & output_empty_flop & ~accept_flop & control_free;
       default:        go = 1'b1;
     endcase
   end
@@ -307,6 +312,8 @@ module dmb_decoder #(
     if (reset) begin
       accept_flop        <= 1'b0;
       binning_empty_flop <= 1'b0;
+      output_empty_flop  <= 1'b0;
+      marker_pending_flop <= 1'b0;
       idle_flop          <= 1'b0;
       done_flop          <= 1'b0;
       error_flop         <= 1'b0;
@@ -314,6 +321,11 @@ module dmb_decoder #(
     end else begin
       accept_flop        <= triangle_accept;
       binning_empty_flop <= binning_empty;
+      output_empty_flop  <= output_empty;
+      if (take_batch)
+        marker_pending_flop <= 1'b1;
+      else if (marker_done)
+        marker_pending_flop <= 1'b0;
       idle_flop          <= ~input_busy & ~control_valid_flop & binning_empty & output_empty;
       done_flop          <= marker_done;
       load_wait_flop     <= packet_valid & is_load & ~packet_take;
