@@ -332,7 +332,8 @@ module dmb_decoder #(
         marker_pending_flop <= 1'b0;
       idle_flop          <= ~input_busy & ~control_valid_flop & binning_empty & output_empty;
       done_flop          <= marker_done;
-      load_wait_flop     <= packet_valid & is_load & ~packet_take;
+      // a load behind a batch end is not decoded, nor shown, before the marker is sent
+      load_wait_flop     <= packet_valid & is_load & ~packet_take & ~marker_hold;
       if (triangle_dropped)
         error_flop <= 1'b1;
     end
