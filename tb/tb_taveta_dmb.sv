@@ -178,6 +178,15 @@ module tb_taveta_dmb;
   int     done_delay;
   logic [3:0] marker_history;
 
+  // batch-end fence: nothing behind a batch end acts before its marker has been
+  // transferred. The first dropped triangle and each load are stamped with the
+  // number of batch ends accepted before them since reset, and markers are
+  // counted as they are transferred.
+  int     batch_ends_in;
+  int     markers_sent;
+  int     drop_fence;
+  int     load_fences[$];
+
   // lanes and pass samples
   int     lanes;
   logic [31:0] sample_value [3][8];
@@ -567,11 +576,20 @@ module tb_taveta_dmb;
       record = {2'd1, item.data[127:112], listed_queue.pop_front()};
       listed_count[record] += 1;
     end
-    if ((item.flags & FLAG_DROPPED) != 0) dropped_since_reset = 1;
-    if ((item.flags & FLAG_LOAD) != 0) loads_since_reset = 1;
+    if ((item.flags & FLAG_DROPPED) != 0) begin
+      if (!dropped_since_reset) drop_fence = batch_ends_in;
+      dropped_since_reset = 1;
+    end
+    if ((item.flags & FLAG_LOAD) != 0) begin
+      loads_since_reset = 1;
+      load_fences.push_back(batch_ends_in);
+    end
     if ((item.flags & FLAG_RESPONSE) != 0) begin
       control_queue.push_back(item.response);
-      if (item.data[255:252] == 4'h5) in_batch++;
+      if (item.data[255:252] == 4'h5) begin
+        in_batch++;
+        batch_ends_in++;
+      end
     end
   endfunction
 
@@ -751,10 +769,20 @@ module tb_taveta_dmb;
     end
 
     if (cp_status[2] && !dropped_since_reset) fail("error set with no triangle dropped");
+    if (cp_status[2] && !error_seen && dropped_since_reset && drop_fence > markers_sent) begin
+      fail($sformatf("error set before the marker of batch end %0d, which is ahead of the first dropped triangle, was sent",
+                     drop_fence));
+    end
     if (error_seen && !cp_status[2]) fail("error cleared without a reset");
     error_seen = error_seen | cp_status[2];
 
     if (cp_status[3] && !loads_since_reset) fail("load_wait with no load sent");
+    // a load is decoded before the batch ends behind it, so one with the marker
+    // of a later batch end sent no longer waits
+    while (load_fences.size() > 0 && load_fences[0] < markers_sent) void'(load_fences.pop_front());
+    if (cp_status[3] && loads_since_reset && (load_fences.size() == 0 || load_fences[0] > markers_sent)) begin
+      fail("load_wait while every load that can wait is behind a batch end whose marker has not been sent");
+    end
     if (cp_status[3]) load_wait_seen = 1;
 
     if (cp_status[0] && busy_run >= BUSY_WINDOW) begin
@@ -842,6 +870,7 @@ module tb_taveta_dmb;
     end
     check_sideband();
     marker_history = {marker_history[2:0], marker_taken};
+    if (marker_taken) markers_sent++;
 
     previous_hold = out_valid && !out_ready;
     previous_data = out_data;
@@ -881,6 +910,10 @@ module tb_taveta_dmb;
     dropped_since_reset = 0;
     loads_since_reset = 0;
     error_seen = 0;
+    batch_ends_in = 0;
+    markers_sent = 0;
+    drop_fence = 0;
+    load_fences.delete();
     load_wait_expected = 0;
     load_wait_seen = 0;
     marker_history = '0;
@@ -943,6 +976,8 @@ module tb_taveta_dmb;
         if (cp_status[0]) begin
           quiet_phase = 2;
           quiet_count = 0;
+          // idle with nothing offered: every load sent has been decoded
+          load_fences.delete();
         end else if (quiet_count > IDLE_LIMIT) begin
           fail("idle did not rise with nothing owed");
         end
@@ -1011,6 +1046,12 @@ module tb_taveta_dmb;
         if (stall_run >= out_value) out_mode = 0;
       end
       5: out_ready = (cycle % out_value) == 0;
+      6: begin
+        // low for a number of cycles, then high
+        out_ready = out_value <= 0;
+        if (out_value > 0) out_value--;
+        else out_mode = 0;
+      end
       default: fail("unknown out_ready mode in the case file");
     endcase
 
@@ -1108,6 +1149,10 @@ module tb_taveta_dmb;
     dropped_since_reset = 0;
     loads_since_reset = 0;
     error_seen = 0;
+    batch_ends_in = 0;
+    markers_sent = 0;
+    drop_fence = 0;
+    load_fences.delete();
     load_wait_seen = 0;
     load_wait_expected = 0;
     done_delay = 0;

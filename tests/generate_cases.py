@@ -48,6 +48,7 @@ OUT_RANDOM = 2
 OUT_LOW = 3
 OUT_LOW_UNTIL_STALL = 4
 OUT_PULSE = 5
+OUT_LOW_FOR = 6
 
 
 def clamp16(value):
@@ -543,11 +544,11 @@ def case_load_order():
     case.triangle(crossing, (4, 4), 2)
     case.close_batch()
 
-    # behind a batch end whose marker cannot leave
+    # behind a batch end whose marker cannot leave: the load is not decoded, and
+    # load_wait stays low, until the marker has been sent
     case.out_ready(OUT_LOW)
     case.batch_end()
     case.packet(dmb.load_packet(2, 0, words[:3]))
-    case.expect_load_wait()
     case.wait(40)
     case.out_ready(OUT_HIGH)
     case.triangle(lone, (0, 0), 2)
@@ -566,6 +567,36 @@ def case_load_order():
     case.wait(200)
     case.out_ready(OUT_HIGH)
     case.close_batch()
+
+    # batch fence: packets behind a batch end whose marker waits at the output act
+    # only once the marker has been sent. Slot 0 holds zero words and bounds 0 and
+    # 0, and the triangle gives one record, tile (3, 3). out_ready stays low
+    # for 60 cycles from the directive, so the record and the marker wait.
+    fence = [(1600, 1600), (1760, 1600), (1600, 1760)]
+    case.out_ready(OUT_LOW_FOR, 60)
+    assert len(case.triangle(fence, (0, 0), 0, tag=0x00F1).binning.records) == 1
+    case.packet(dmb.batch_end_packet(0x00F1))
+    assert case.triangle(fence, (0, 0), 7, tag=0x00F1).dropped
+    case.read(dmb.REG_DROPPED)
+    case.quiet()
+    # a root load right behind the batch end: load_wait and RESIDENT follow the marker
+    case.out_ready(OUT_LOW_FOR, 60)
+    case.triangle(fence, (0, 0), 0, tag=0x00F2)
+    case.packet(dmb.batch_end_packet(0x00F2))
+    case.root(1, (0, 0))
+    case.read(dmb.REG_RESIDENT)
+    case.quiet()
+    # a batch end with the output empty, so that its marker itself waits there,
+    # then a triangle and a load of the triangle's slot: the load waits for the
+    # triangle only after the marker has been sent
+    case.out_ready(OUT_LOW_FOR, 60)
+    case.batch_end()
+    case.triangle(crossing, (4, 4), 2)
+    case.packet(dmb.load_packet(2, 0, words[:3]))
+    case.expect_load_wait()
+    case.quiet()
+
+    case.out_ready(OUT_HIGH)
     case.read(dmb.REG_TRIANGLES)
     case.read(dmb.REG_RECORDS)
     case.quiet()
