@@ -190,7 +190,7 @@ Clocks and clock tree
      - 10 ns
      - shift
 
-The clock mux u_clock_mux (an INVx2 and an AO22x2) selects scan_clk while test_mode is high, and its output is the root of the one tree. Clock gates are ICGx1 cells behind dmb_clock_gate, with SE tied to scan_en. rst_n clears the two flops of u_reset_sync asynchronously and is released through them. Every other register uses the synchronized reset synchronously, and test_mode holds the synchronized reset inactive.
+The clock mux u_clock_mux (an INVx2 and an AO22x2) selects scan_clk while test_mode is high, and its output is the root of the one tree. Clock gates are ICGx1 cells behind dmb_clock_gate, with SE tied to scan_en. The synchronizer u_reset_sync samples rst_n on clk, for assertion and release, with no asynchronous clear. Every other register uses the synchronized reset synchronously, and test_mode holds the synchronized reset inactive.
 
 The tree is built after placement from BUFx12 cells in LVT, with the M5 wire resistance and capacitance (19 ohm/um) in place of the platform's 51 ohm/um estimate. The memory clock pins stay on their nets and are sinks of the tree builder like the flops. The builder runs with sink clustering and clock net repair, and without obstruction-aware buffer placement (``-no_obstruction_aware`` in CTS_ARGS). With obstruction awareness it moved leaf buffers out of the memory columns and the channel blockages, up to 98 ps of wire away from their flops, and skew over flops and memory pins was 177.6 ps at SS on the placement of run 6. Without it the same placement gave 141 ps. The builder's level balancing option (``-balance_levels``) is obsolete in this OpenROAD and has no effect, and ``-no_insertion_delay`` and other cluster sizes and distances gave no better skew in scratch runs.
 
@@ -356,7 +356,7 @@ Exceptions
      - the mode's settings
    * - set_max_delay 1066.67 -ignore_clock_latency from rst_n
      - all
-     - rst_n is asynchronous; its wire to the synchronizer is bounded to one core period
+     - rst_n comes from any domain and the synchronizer samples it on clk; its wire to the synchronizer is bounded to one core period
    * - set_false_path -hold from rst_n
      - all
      - the synchronizer releases the reset, so no hold relation exists
@@ -413,7 +413,7 @@ The flow runs OpenROAD-flow-scripts with the settings in ``flow/config.mk``, und
    * - placement, scan
      - flow/scan_stitch.tcl after the first global placement, SCAN_CHAINS 16, SCAN_EXCLUDED u_reset_sync
    * - clock tree
-     - flow/clock_pre.tcl, flow/clock_post.tcl, SKIP_CTS_REPAIR_TIMING 1, HOLD_SLACK_MARGIN 10
+     - flow/clock_pre.tcl, flow/clock_post.tcl, SKIP_CTS_REPAIR_TIMING 1, HOLD_SLACK_MARGIN 5
    * - global route
      - flow/route_layers.tcl (layer adjustments, signal and clock layers)
    * - final report

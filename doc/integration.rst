@@ -192,9 +192,9 @@ The block's registers see clk well after its clk pin. The Liberty views carry th
 Reset
 -----
 
-rst_n is asserted low, asynchronously to clk, and is taken by a two-stage synchronizer on clk for assertion as well as release (Taveta-DMB interface, section Reset). It must stay low for at least 4 rising edges of clk. The block is not reset by any other port, and in test_mode the synchronizer output is held inactive.
+rst_n is asserted low and is sampled on clk by a two-stage synchronizer, for assertion as well as release (Taveta-DMB interface, section Reset), so with clk stopped a pulse on rst_n does nothing. It must stay low for at least 4 rising edges of clk. The block is not reset by any other port, and in test_mode the synchronizer output is held inactive.
 
-The neighbours must allow for the synchronizer. At the first two rising edges of clk after rst_n falls, in_ready and out_valid can still be high, and a transfer at either edge is a normal transfer on both sides. A beat that the block accepts then is lost with the rest of its work, and a beat it sends then has left the block. in_ready and out_valid are low from just after the second edge, and they change only just after a rising edge of clk, so a neighbour that is not reset never sees them move in mid-cycle. After release, the first input beat can be accepted at the third rising edge of clk after rst_n rises.
+The neighbours must allow for the synchronizer. At the first two rising edges of clk after rst_n falls, in_ready and out_valid can still be high, and a transfer at either edge is a normal transfer on both sides. A beat that the block accepts then is lost with the rest of its work, and a beat it sends then has left the block. in_ready, out_valid and cp_status are low from just after the second edge, and the done pulse of a marker taken at the second edge is not shown. in_ready and out_valid change only just after a rising edge of clk, so a neighbour that is not reset never sees them move in mid-cycle. After release, the first input beat can be accepted at the third rising edge of clk after rst_n rises.
 
 The wire from the rst_n pin to the synchronizer is bounded to one clk period inside the block, with no hold relation, so the chip can drive rst_n from any domain.
 

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      - south
-     - reset, asserted low, asynchronous assertion
+     - reset, asserted low, sampled on clk (see Reset)
    * - scan_clk
      - in
      - 1
@@ -94,7 +94,7 @@ Reset
 
 rst_n is asserted low and is sampled by two register stages on clk, for assertion as well as release. rst_n must stay low for at least 4 rising edges of clk. That covers an edge at which the first stage may not yet take a change of rst_n that falls close to it, the two synchronizer stages and one edge at which every register of the block is cleared. Longer resets are allowed.
 
-Let e1 be the first rising edge at which the first stage takes rst_n low. The block works as normal at e1 and at the next edge e2, and a transfer on either port at those edges is a normal transfer. From just after e2, in_ready and out_valid are low, every register is cleared at e3 and at each later edge until the release, and cp_status is zero from just after e3. A beat accepted at e1 or e2 is lost with the rest of the block's work unless it was already sent on, and so is a done pulse owed for a batch end taken then. in_ready and out_valid change only just after a rising edge of clk. Release takes the same path. The first input beat can be accepted at the third rising edge of clk after rst_n rises, counting the edge at which the first stage takes it high.
+Let e1 be the first rising edge at which the first stage takes rst_n low. The block works as normal at e1 and at the next edge e2, and a transfer on either port at those edges is a normal transfer. From just after e2, in_ready, out_valid and cp_status are low, and every register is cleared at e3 and at each later edge until the release. A beat accepted at e1 or e2 is lost with the rest of the block's work unless it was already sent on, and the done pulse of a marker taken at e2 is not shown. in_ready and out_valid change only just after a rising edge of clk. Release takes the same path. The first input beat can be accepted at the third rising edge of clk after rst_n rises, counting the edge at which the first stage takes it high.
 
 A reset clears every packet queue, every triangle in the stores and lanes, every record not yet sent, the counters, the configuration (back to its reset values) and the resident flags of all six pyramid slots. It does not clear the contents of the pyramid banks. A triangle that names a slot after a reset is dropped until a new load with the root flag marks that slot resident again (see Triangle).
 
@@ -424,7 +424,7 @@ Packets are decoded one at a time in arrival order. A packet can be held at the 
    * - Configuration write and triangles in flight
      - the write is held at the decoder until every accepted triangle has been binned. Triangles ahead of it use the old screen size and triangles behind it use the new one.
    * - Register read and tile records
-     - the read is answered when it is decoded, with the register's value at that time. Its response beat may come before, between or after beats of tile records of triangles accepted ahead of it. Responses and batch-end markers leave in the order of their packets.
+     - the read is answered when it is decoded, with the register's value at that time. On an idle block with out_ready high, a response or batch-end marker is transferred at the third rising edge after the one that accepted its packet. Its response beat may come before, between or after beats of tile records of triangles accepted ahead of it. Responses and batch-end markers leave in the order of their packets.
    * - Triangle naming a non-resident slot
      - dropped at the decoder, DROPPED raised, cp_status bit 2 set
    * - Ignored packet type
@@ -459,7 +459,7 @@ Registers are 32 bits. An address not listed reads as zero.
    * - 0x03
      - TRIANGLES
      - 0
-     - triangles accepted into lanes, wraps
+     - triangles accepted into lanes, counted when decoded, wraps
    * - 0x04
      - DROPPED
      - 0
@@ -467,11 +467,11 @@ Registers are 32 bits. An address not listed reads as zero.
    * - 0x05
      - RECORDS
      - 0
-     - tile records sent, wraps
+     - tile records sent, counted when their beat is formed, up to two beats before its transfer, wraps
    * - 0x06
      - STATUS
      - 0
-     - the value of cp_status in bits 3:0
+     - the value of cp_status in bits 3:0; bit 0 reads 0, since the read itself is in the block
    * - 0x10 + n
      - PASSES_n
      - 0
@@ -499,9 +499,9 @@ cp_status is driven from registers and is low in reset.
      - set when a triangle is dropped for a non-resident slot, cleared by reset
    * - 3
      - load_wait
-     - high while a pyramid load is held at the decoder
+     - high while a pyramid load is held at the decoder for triangles of its slot. A load behind a batch end is not decoded, so not shown, before the marker has been sent.
 
 Throughput
 ----------
 
-Each lane evaluates one node in every cycle while it has work. One pass emits the records of a group of up to 2 x 2 tiles, starting at the low corner of the node's tile range and stepping by two tiles in x, then in y, so a node with a range of nx by ny tiles takes ``ceil(nx / 2) * ceil(ny / 2)`` passes to emit. The PASSES registers count the passes that refined a node or emitted records, so their sum over the lanes is fixed by the packets: one for every refined node plus the emit passes of every emitted node. A node that is refined needs its children word from a pyramid bank, and the request can be refused by the bank's arbiter, in which case the node is evaluated again twelve cycles later. A triangle written into a lane's store also costs that lane one pass, and a node that lost its pass this way has priority over the next write, so it loses at most one pass in two. With every lane busy the sustained rate is at least 900 passes per lane per thousand cycles, averaged over the lanes. The output carries up to four records a beat and one beat a cycle.
+Each lane evaluates one node in every cycle while it has work. One pass emits the records of a group of up to 2 x 2 tiles, starting at the low corner of the node's tile range and stepping by two tiles in x, then in y, so a node with a range of nx by ny tiles takes ``ceil(nx / 2) * ceil(ny / 2)`` passes to emit. The PASSES registers count the passes that refined a node or emitted records, so their sum over the lanes is fixed by the packets: one for every refined node plus the emit passes of every emitted node. A node that is refined needs its children word from a pyramid bank, and the request can be refused by the bank's arbiter, in which case the node is evaluated again twelve cycles later. A triangle written into a lane's store also costs that lane one pass, and a node that lost its pass this way has priority over the next write, so it loses at most one pass in two. For triangles of 40 or more nodes, none culled, whose records stay below the output's four a cycle, the sustained rate with every lane busy is at least 900 passes per lane per thousand cycles, averaged over the lanes. The output carries up to four records a beat and one beat a cycle.

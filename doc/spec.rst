@@ -149,12 +149,12 @@ Emit path
 
 A pass emits a group of up to 2 x 2 tiles. The lane sends one descriptor (tag, level, path, bound and the group's origin tile, 59 bits) with a bank enable and a 2-bit tile select for each staging bank, 71 bits in all. The touched tiles of a pass are dealt to the staging banks in rotation from a pointer that each lane advances by the number of records, so the records of one pass go to different banks and a strip of triangles along one tile row still fills all four banks. The writer of each staging bank takes one entry a cycle from the lane queues in round-robin order, adds the tile offset to the origin and writes the record into its ring.
 
-The packer keeps the head record of every staging bank in a register. Whenever the output can take a beat, it sends the records present, one from each bank that has one, in that bank's slot, with null records in the others. It never waits for all four banks. Register responses and batch-end markers come from the decoder in their own beats and go ahead of tile records. A batch-end marker is released by the decoder only when every lane, queue, ring and head register is empty, so it follows the last record of its batch.
+The packer keeps the head record of every staging bank in a register. Whenever the output can take a beat, it sends the records present, one from each bank that has one, in that bank's slot, with null records in the others. It never waits for all four banks. Register responses and batch-end markers come from the decoder in their own beats and go ahead of tile records. A batch-end marker is released by the decoder only when every lane, queue, ring and head register and the output port are empty, so it follows the last record of its batch.
 
 Decoder
 -------
 
-The decoder takes one packet a cycle from the input port. A triangle is checked against its slot's resident flag, then passed to the distributor, which writes it into a lane's store and raises the slot's triangle count. The count falls when a context retires the triangle. A pyramid load is held while its slot's count is above zero and is then written, taking precedence over lane reads at each bank it writes. A configuration write is held until every lane is empty. A batch end is held until the block is empty apart from the output port.
+The decoder takes one packet a cycle from the input port. A triangle is checked against its slot's resident flag, then passed to the distributor, which writes it into a lane's store and raises the slot's triangle count. The count falls when a context retires the triangle. A pyramid load is held while its slot's count is above zero and is then written, taking precedence over lane reads at each bank it writes. A configuration write is held until every lane is empty. A batch end is held until every triangle accepted before it has been binned and all its records have left the block. Its marker is then the next beat after those records, and no packet behind the batch end is decoded before the marker has been sent.
 
 Clocks, reset and test
 ----------------------

@@ -109,9 +109,9 @@ The testbench instantiates ``taveta_dmb dut`` with no parameter override. It dri
    * - done
      - high exactly in the cycle one or two edges after each marker is taken. The delay is learned at the first marker and must then stay the same.
    * - error
-     - low until a triangle for a non-resident slot has been sent since reset, never falls without a reset, and equals that condition when the block is quiet
+     - low until a triangle for a non-resident slot has been sent since reset, and until the marker of every batch end accepted ahead of the first such triangle has been transferred (it may rise just after that edge). Never falls without a reset, and equals that condition when the block is quiet
    * - load_wait
-     - low until a load has been sent since reset, low when the block is quiet, and seen high where a case says a load was held
+     - low until a load has been sent since reset, low when the block is quiet, and seen high where a case says a load was held. High only while some load sent since the last idle point has every batch end ahead of it sent as a marker and no later marker sent
    * - idle
      - low after 8 edges in which records or responses were owed and no packet was accepted, and high within 4000 cycles once nothing is owed
 
@@ -162,9 +162,9 @@ Runs
      - every record, PASSES sum per burst
      - bank contention
    * - ``+test=load_order``
-     - a triangle followed at once by a load of its slot, first with the stores empty, then after 1100 small triangles while out_ready is high one cycle in 16, and a load behind a batch end while out_ready is low
-     - triangles ahead of the load binned with the old root and words, those behind with the new, load_wait seen high, also while the load waits behind the marker
-     - pyramid load against a queued triangle
+     - a triangle followed at once by a load of its slot, first with the stores empty, then after 1100 small triangles while out_ready is high one cycle in 16, and a load behind a batch end while out_ready is low. Then the batch fence, each time with out_ready low for 60 cycles: a triangle of slot 0 (zero words, bounds 0 and 0; one record, tile (3, 3)), a batch end, the same triangle for block 7 and a DROPPED read; a triangle, a batch end and a root load right behind it; a batch end with the output empty, then a triangle and a load of its slot
+     - triangles ahead of the load binned with the old root and words, those behind with the new, load_wait seen high where the load waits for a triangle. Behind a batch end, cp_status bit 2 and load_wait stay low until the marker has been sent, and DROPPED and RESIDENT read as the model
+     - pyramid load against a queued triangle; packets behind a batch end acting before its marker was sent
    * - ``+test=registers``
      - every register, configuration writes behind triangles in flight, ignored types 0 and 6 to 15, loads with root clear and set, offsets 339 to 511, blocks 6 and 7, minimum above maximum, culled and clamped nodes, extreme directions, twelve triangles whose level-5 nodes cover tiles 68 to 72 in x and y, 2100 dropped triangles
      - responses, records and pass sums, DROPPED past 2048
@@ -212,7 +212,7 @@ The workload stream is cut at a length chosen for the lane count (168 triangles 
 Results
 -------
 
-Results on the RTL at its default of three lanes, built with Verilator 5.046 (``--binary --timing``), at 1.0667 ns.
+Results on the RTL at its default of three lanes, built with Verilator 5.046 (``--binary --timing``), at 1.0667 ns, from ``signoff run --only lock,design,bench`` at commit 30c41b9.
 
 .. list-table::
    :header-rows: 1
@@ -221,45 +221,47 @@ Results on the RTL at its default of three lanes, built with Verilator 5.046 (``
      - Cycles
      - Result
    * - ``workload``
-     - 10702
+     - 10704
      - pass
    * - ``reset``
-     - 8690
+     - 8720
      - pass
    * - ``reset_short``
-     - 10738
+     - 10762
      - pass
    * - ``ready_toggle``
-     - 5116
+     - 5156
      - pass
    * - ``ready_random``
-     - 10836
+     - 10958
      - pass
    * - ``packer_rate``
-     - 4178
+     - 4180
      - pass
    * - ``strip``
-     - 8117
+     - 8122
      - pass
    * - ``same_block``
-     - 5461
+     - 5467
      - pass
    * - ``load_order``
-     - 16932
+     - 19552
      - pass
    * - ``registers``
-     - 23152
+     - 23171
      - pass
    * - ``random +seed=1``
-     - 14784
+     - 14841
      - pass
    * - ``random +seed=2``
-     - 15049
+     - 15158
      - pass
 
-All twelve runs take about 3 s together. At three lanes with four-entry emit queues and the store-port priority, the workload gives ``node_rate_milli`` 966, ``node_rate_min_lane_milli`` 950 and ``records_per_beat_milli`` 2807. The runs also pass with every register and memory started at random values and at all ones. The strip stream's longest latency is 40 cycles, and the resets of ``reset`` and ``reset_short`` make 8 input and 7 output transfers at their first two edges.
+All twelve runs take about 3 s together. At three lanes with four-entry emit queues and the store-port priority, the workload gives ``node_rate_milli`` 966, ``node_rate_min_lane_milli`` 950 and ``records_per_beat_milli`` 2807. The runs also pass with every register and memory started at random values and at all ones. The strip stream's longest latency is 40 cycles, and the resets of ``reset`` and ``reset_short`` make 7 input and 2 output transfers at their first two edges.
 
 On the RTL before the synchronized reset assertion and the store-port priority, every run fails at the power-up reset, because in_ready falls 267 ps after the edge. With the check of in_ready and out_valid held off, ``reset`` and ``reset_short`` fail at the second reset of their case, where cp_status changes in mid-cycle. With that check held off too, they fail there because out_valid falls before the beat on offer is taken. The strip stream fails when a copy sends its record 78 cycles after it was accepted. A copy of the RTL with a third synchronizer stage fails every run at the third edge of the power-up reset, where in_ready is still high.
+
+On the decoder before the batch-end repair (commit 4717beb), ``load_order`` and ``random +seed=1`` fail where load_wait rises for a load behind a batch end whose marker has not been sent, and with that check held off ``load_order`` fails on the batch fence: error set before the marker of the batch end ahead of the drop was sent. The repaired decoder with load_wait not gated by the marker hold fails the same two runs, and with the earlier marker hold (only while the marker sits in the decoder's control slot) ``load_order`` fails on the batch end whose marker waits with the output otherwise empty.
 
 The twelve runs also passed on copies of the RTL with ``LANES`` set to 4, 5 and 6, with the earlier two-entry emit queues and the earlier packer_rate case that held out_ready low at first. The workload figures there were as follows, and were not measured again after the queue change.
 
@@ -307,6 +309,7 @@ Not checked
 
 - Scan: test_mode, scan_en and the scan chains are held inactive in every run.
 - The order of tile records within a batch, which the specification leaves free.
+- A batch end released before the output port has sent the batch's records. Its marker still leaves after them and no packet behind it acts earlier, so only in_ready's timing shows it, and no run judges that: a copy of the repaired decoder without the output-port condition passes every run.
 - STATUS bits 0, 1 and 3 as read through the register, and bit 2 directly behind a drop, because their value depends on cycles inside the block. The pins are checked instead.
 - Which lane bins a triangle, bank arbitration, equal-word merging and the order in which the lanes are served at the staging banks, which the specification makes invisible in the records. They show only in the figures and in PASSES_n.
 - A fall of rst_n that the first synchronizer stage misses. rst_n never falls within 2 ps of an edge and the simulation has no metastability, so the first stage always takes the fall at the next edge.

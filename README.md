@@ -43,8 +43,8 @@ The first freeze, of release 1.0, was run 9's base_eco with one ECO round (flow 
 | clock | 1066.67 ps (937.5 MHz) at SS 0.63 V 100 C | sign-off setup slack +43.9 ps (SS), +159.0 (TT), +219.5 (FF) | run 16 base_eco, sign-off at b515d93 |
 | hold | met at SS, TT and FF | sign-off +7.5, +5.9 and +3.5 ps at SS, TT and FF | run 16 base_eco, b515d93 |
 | setup and hold uncertainty | 32 ps and 8 ps | in every SDC, held by the sign-off sdc check | constraints/ |
-| sustained node rate (bench_node_rate_milli) | at least 900 | 966 (lowest lane 950) | sign-off bench check, +test=workload, b515d93 |
-| records per beat | not bounded | 2807 per thousand beats | same run |
+| sustained node rate (bench_node_rate_milli) | at least 900 | 966 (lowest lane 950) | sign-off bench check, +test=workload, bench at 30c41b9 |
+| output records | four records (one output beat) per cycle | 1572 beats of four records in consecutive cycles while the lanes outrun the output; 2807 records per thousand beats in the workload | sign-off bench check, +test=packer_rate and +test=workload, bench at 30c41b9 |
 | west, east and sideband port budgets | 427, 533 and 587 ps | met in the sign-off slack check, port skew 18.2 ps at SS | run 16 base_eco, b515d93 |
 | outline | 3:2, long edges west and east, 46% utilization, fixed at RTL freeze | core 182.52 x 273.78 um, die 184.68 x 277.02 um (51,160 um2), height over width 1.5000 | run 7b, sign-off placement and own check-final |
 | signal layers | M1 to M7, a third of M7 kept free | no signal above M7 (sign-off routing); 968 of 2,886 M7 tracks reserved (33.5%); 0 of 3,747 M7 signal shapes in the stripes, read from the routed wires | run 16 base_eco, own check-final |
