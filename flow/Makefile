@@ -63,6 +63,9 @@ ECO_HOLD_CHAINS ?=
 HOLD_CHAIN_SETUP_FLOOR ?= 50
 HOLD_TRIM_SLACK ?= 25
 ECO_CELL_PREFIX ?= eco_hold
+# clock pins above this slew in ps by the extraction get their driving buffer
+# moved to the middle of its sinks (flow/eco_repair.tcl); empty for none
+ECO_CLOCK_SLEW ?=
 
 # a repair trial on the routed database of TRIAL_BASE_VARIANT (flow/repair_trial.tcl):
 # slew and setup repair without a route, with nothing written
@@ -84,11 +87,11 @@ eco-repair:
 	  ECO_BASE_DIR=$(WORK_HOME)/results/asap7/taveta_dmb/$(ECO_BASE_VARIANT) \
 	  ECO_HOLD_CHAINS=$(ECO_HOLD_CHAINS) HOLD_CHAIN_SETUP_FLOOR=$(HOLD_CHAIN_SETUP_FLOOR) \
 	  HOLD_TRIM_SLACK=$(HOLD_TRIM_SLACK) ECO_CELL_PREFIX=$(ECO_CELL_PREFIX) \
-	  do-eco-repair
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) do-eco-repair
 
 do-eco-repair:
 	mkdir -p $(RESULTS) $(foreach folder,logs reports objects,$(WORK_HOME)/$(folder)/asap7/taveta_dmb/$(FLOW_VARIANT))
-	ECO_BASE_DIR=$(ECO_BASE_DIR) /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+	ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
 	  $(call ORFS_RUN,$(FLOW_DIR)/eco_repair.tcl) 2>&1 | tee $(WORK_HOME)/logs/asap7/taveta_dmb/$(FLOW_VARIANT)/6_0_eco.log
 	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
 	  $(call ORFS_RUN,$(FLOW_DIR)/eco_report.tcl) 2>&1 | tee -a $(WORK_HOME)/logs/asap7/taveta_dmb/$(FLOW_VARIANT)/6_0_eco.log

@@ -221,6 +221,103 @@ if { [env_var_exists_and_non_empty ECO_REPLACE_PATHS] } {
   puts "eco replace: [llength $replaced] cells moved on [llength $path_ends] paths"
 }
 
+# Clock pins over ECO_CLOCK_SLEW ps by the extraction, where that is set: the
+# tree builder can leave a leaf buffer tens of um from its sinks (run 18: three
+# leaves of lane 2's fetch unit 40 to 85 um away, and the delay stage in front
+# of a memory), and their far sinks then miss sign-off's clock slew limit. The
+# buffer that drives such a pin moves to the mean of its sinks' places and is
+# legalized with every other cell locked; its input net grows, its output net
+# shrinks, and the round's route takes both, since the cell has moved.
+proc pin_slew_ps { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  set slew 0.0
+  foreach rf {rise fall} {
+    set value [$vertex slew $rf max]
+    if { $value > $slew } {
+      set slew $value
+    }
+  }
+  # the vertex gives seconds
+  return [expr { $slew < 1e-6 ? $slew * 1e12 : $slew }]
+}
+if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
+  set clock_limit $::env(ECO_CLOCK_SLEW)
+  set clock_movers [dict create]
+  set clock_worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [pin_slew_ps $pin]
+    if { $slew > $clock_worst } {
+      set clock_worst $slew
+    }
+    if { $slew <= $clock_limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+        if { [[$driver getMaster] getName] ni {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} } {
+          error "eco clock: [get_full_name $pin] at [format %.1f $slew] ps is driven by [$driver getName] ([[$driver getMaster] getName]), which is no clock buffer"
+        }
+        dict set clock_movers [$driver getName] $net
+        puts [format "eco clock: %s %.1f ps, driven by %s" [get_full_name $pin] $slew [$driver getName]]
+      }
+    }
+  }
+  puts [format "eco clock: worst clock pin slew %.1f ps, %d drivers to move, limit %s ps" \
+    $clock_worst [dict size $clock_movers] $clock_limit]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name net} $clock_movers {
+    set driver [$block findInst $name]
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      if { [$other getInst] eq $driver } {
+        continue
+      }
+      lassign [cell_center [$other getInst]] x y
+      if { [[[$other getInst] getMaster] isBlock] } {
+        # a memory's pin, not the middle of the memory
+        set box [$other getBBox]
+        set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set target_x [expr { round(([join $xs +]) / double([llength $xs])) }]
+    set target_y [expr { round(([join $ys +]) / double([llength $ys])) }]
+    lassign [cell_center $driver] x y
+    set master [$driver getMaster]
+    $driver setOrient R0
+    $driver setLocation [expr { $target_x - [$master getWidth] / 2 }] [expr { $target_y - [$master getHeight] / 2 }]
+    lappend replaced $driver
+    puts [format "eco clock: %s from (%.1f, %.1f) to (%.1f, %.1f), %d sinks" $name [expr { $x / double($dbu) }] \
+      [expr { $y / double($dbu) }] [expr { $target_x / double($dbu) }] [expr { $target_y / double($dbu) }] [llength $xs]]
+  }
+  if { [dict size $clock_movers] > 0 } {
+    set held {}
+    foreach inst [$block getInsts] {
+      if { $inst ni $replaced && [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    set_placement_padding -global \
+      -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    log_cmd detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    foreach name [dict keys $clock_movers] {
+      lassign [cell_center [$block findInst $name]] x y
+      puts [format "eco clock: %s legalized at (%.1f, %.1f)" $name [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    }
+  }
+}
+
 # nets that the repairs change are estimated from their placement and the
 # others keep the extracted parasitics; with the routed source, repair_design
 # stops on nets whose stored guides miss a pin (RSZ-0074)
