@@ -37,7 +37,7 @@ function:
 synth floorplan place cts route timing flow-ci check-floorplan check-constraints:
 	$(FLOW) $@
 
-# The stock final stage, then three scripted ECO rounds on its routed
+# The stock final stage, then four scripted ECO rounds on its routed
 # database (hold and slew repair, incremental route, fill). Hold is repaired
 # with the library's delay cells at the tree stage and in the rounds
 # (flow/hold_repair.tcl). The first round's route releases the held nets
@@ -49,15 +49,19 @@ synth floorplan place cts route timing flow-ci check-floorplan check-constraints
 # (at the slow corner, about 6% above the typical corner, where sign-off's
 # limit of 60 ps applies) to the middle of its sinks: in run 18 the tree left
 # leaf buffers of lane 2's fetch unit 40 to 85 um from their flops, 20 clock
-# pins reached 77.1 ps at TT, and sign-off failed there. It writes the final
-# database of the base as the variant base_eco.
+# pins reached 77.1 ps at TT, and sign-off failed there. The moved buffers
+# change clock arrival, which the third round's hold repair, timing the moved
+# nets from their placement, does not see (run 18: -27.2 ps of hold at FF
+# after its route), so a fourth round repairs hold on the routed database and
+# writes the final database of the base as the variant base_eco.
 ECO_CLOCK_SLEW = 58
 final:
 	$(FLOW) final
 	$(FLOW) eco-repair ECO_BASE_VARIANT=base ECO_VARIANT=base_round1
 	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round1 ECO_VARIANT=base_round2 ECO_CELL_PREFIX=eco_final
-	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round2 ECO_VARIANT=$(FINAL_VARIANT) ECO_CELL_PREFIX=eco_clock \
+	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round2 ECO_VARIANT=base_round3 ECO_CELL_PREFIX=eco_clock \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
+	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round3 ECO_VARIANT=$(FINAL_VARIANT) ECO_CELL_PREFIX=eco_last
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(CI_ODB)

@@ -225,9 +225,10 @@ if { [env_var_exists_and_non_empty ECO_REPLACE_PATHS] } {
 # tree builder can leave a leaf buffer tens of um from its sinks (run 18: three
 # leaves of lane 2's fetch unit 40 to 85 um away, and the delay stage in front
 # of a memory), and their far sinks then miss sign-off's clock slew limit. The
-# buffer that drives such a pin moves to the mean of its sinks' places and is
-# legalized with every other cell locked; its input net grows, its output net
-# shrinks, and the round's route takes both, since the cell has moved.
+# buffer that drives such pins moves to the mean of those pins' places (a
+# memory's pin, not the memory's middle) and is legalized with every other cell
+# locked; its input net grows, its output net shrinks, and the round's route
+# takes both, since the cell has moved.
 proc pin_slew_ps { pin } {
   set vertex [lindex [$pin vertices] 0]
   set slew 0.0
@@ -260,7 +261,7 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
         if { [[$driver getMaster] getName] ni {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} } {
           error "eco clock: [get_full_name $pin] at [format %.1f $slew] ps is driven by [$driver getName] ([[$driver getMaster] getName]), which is no clock buffer"
         }
-        dict set clock_movers [$driver getName] $net
+        dict lappend clock_movers [$driver getName] $iterm
         puts [format "eco clock: %s %.1f ps, driven by %s" [get_full_name $pin] $slew [$driver getName]]
       }
     }
@@ -268,14 +269,11 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
   puts [format "eco clock: worst clock pin slew %.1f ps, %d drivers to move, limit %s ps" \
     $clock_worst [dict size $clock_movers] $clock_limit]
   set dbu [$block getDbUnitsPerMicron]
-  dict for {name net} $clock_movers {
+  dict for {name sinks} $clock_movers {
     set driver [$block findInst $name]
     set xs {}
     set ys {}
-    foreach other [$net getITerms] {
-      if { [$other getInst] eq $driver } {
-        continue
-      }
+    foreach other $sinks {
       lassign [cell_center [$other getInst]] x y
       if { [[[$other getInst] getMaster] isBlock] } {
         # a memory's pin, not the middle of the memory
@@ -286,14 +284,20 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
       lappend xs $x
       lappend ys $y
     }
-    set target_x [expr { round(([join $xs +]) / double([llength $xs])) }]
-    set target_y [expr { round(([join $ys +]) / double([llength $ys])) }]
+    set sum_x 0
+    set sum_y 0
+    foreach x $xs y $ys {
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set target_x [expr { round($sum_x / double([llength $xs])) }]
+    set target_y [expr { round($sum_y / double([llength $ys])) }]
     lassign [cell_center $driver] x y
     set master [$driver getMaster]
     $driver setOrient R0
     $driver setLocation [expr { $target_x - [$master getWidth] / 2 }] [expr { $target_y - [$master getHeight] / 2 }]
     lappend replaced $driver
-    puts [format "eco clock: %s from (%.1f, %.1f) to (%.1f, %.1f), %d sinks" $name [expr { $x / double($dbu) }] \
+    puts [format "eco clock: %s from (%.1f, %.1f) to (%.1f, %.1f), %d sinks over the limit" $name [expr { $x / double($dbu) }] \
       [expr { $y / double($dbu) }] [expr { $target_x / double($dbu) }] [expr { $target_y / double($dbu) }] [llength $xs]]
   }
   if { [dict size $clock_movers] > 0 } {
