@@ -37,31 +37,21 @@ function:
 synth floorplan place cts route timing flow-ci check-floorplan check-constraints:
 	$(FLOW) $@
 
-# The stock final stage, then four scripted ECO rounds on its routed
-# database (hold and slew repair, incremental route, fill). Hold is repaired
-# with the library's delay cells at the tree stage and in the rounds
+# The stock final stage, then two scripted ECO rounds on its routed database
+# (hold and slew repair, incremental route, fill). Hold is repaired with the
+# library's delay cells at the tree stage and in the rounds
 # (flow/hold_repair.tcl). The first round's route releases the held nets
 # whose wires cross its new cells, and a rerouted net can come out longer: in
 # run 17 one went to 361 ps of slew at SS (net8577, a BUFx2 with 9 loads), and
 # in run 18 one endpoint to 3.3 ps short of hold at FF. The second round
-# repairs such misses on the routed database. The third also moves each clock
-# buffer that drives a clock pin over ECO_CLOCK_SLEW ps by the extraction
-# (at the slow corner, about 6% above the typical corner, where sign-off's
-# limit of 60 ps applies) to the middle of its sinks: in run 18 the tree left
-# leaf buffers of lane 2's fetch unit 40 to 85 um from their flops, 20 clock
-# pins reached 77.1 ps at TT, and sign-off failed there. The moved buffers
-# change clock arrival, which the third round's hold repair, timing the moved
-# nets from their placement, does not see (run 18: -27.2 ps of hold at FF
-# after its route), so a fourth round repairs hold on the routed database and
-# writes the final database of the base as the variant base_eco.
-ECO_CLOCK_SLEW = 58
+# repairs such misses on the routed database and writes the final database of
+# the base as the variant base_eco. A round with ECO_CLOCK_SLEW also moves
+# clock buffers (flow/eco_repair.tcl); run 18 tried it as a third round and
+# left it out of make final (Taveta-DMB runs, run 18).
 final:
 	$(FLOW) final
 	$(FLOW) eco-repair ECO_BASE_VARIANT=base ECO_VARIANT=base_round1
-	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round1 ECO_VARIANT=base_round2 ECO_CELL_PREFIX=eco_final
-	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round2 ECO_VARIANT=base_round3 ECO_CELL_PREFIX=eco_clock \
-	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
-	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round3 ECO_VARIANT=$(FINAL_VARIANT) ECO_CELL_PREFIX=eco_last
+	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round1 ECO_VARIANT=$(FINAL_VARIANT) ECO_CELL_PREFIX=eco_final
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(CI_ODB)

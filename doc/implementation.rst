@@ -516,7 +516,7 @@ The own checks last ran on run 16's base_eco, the database of the second netlist
 Status
 ------
 
-Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan order by clock leaf and the memory clock advance to a routed database with 0 router violations, and run 8 rebuilt it on 14 threads for the detailed route (1 h 36 min). Its stock final database left hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins at SS) to the ECO round. Run 9's ECO round, with the route of the changed nets alone against the held wiring and its patches, wrote base_eco, which ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was the frozen database of release 1.0 (Taveta-DMB runs, run 9). Run 16 added the merge of hold chains in a first round and a second round after it, and its base_eco is the frozen database now (Taveta-DMB runs, run 16). Run 17 replaced the merge by hold repair with delay cells at the tree stage and in the rounds; its first round left one slew miss, and its database has not been signed off (Taveta-DMB runs, run 17). The figures below are those of run 7b's flow up to the stock final database, which runs 8 and 9 repeated.
+Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan order by clock leaf and the memory clock advance to a routed database with 0 router violations, and run 8 rebuilt it on 14 threads for the detailed route (1 h 36 min). Its stock final database left hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins at SS) to the ECO round. Run 9's ECO round, with the route of the changed nets alone against the held wiring and its patches, wrote base_eco, which ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was the frozen database of release 1.0 (Taveta-DMB runs, run 9). Run 16 added the merge of hold chains in a first round and a second round after it (Taveta-DMB runs, run 16). Run 17 replaced the merge by hold repair with delay cells at the tree stage and in the rounds (Taveta-DMB runs, run 17). Run 18 rebuilt the base with the decoder's batch-end repair in one make from a fresh clone; its base_eco, after two rounds, is the netlist of record and is not signed off: 20 clock pins of lane 2's fetch unit and a memory reach 77.1 ps of slew at TT against 60, where the tree builder left their leaf buffers 27 to 85 um away. Moving those buffers in a third round (ECO_CLOCK_SLEW) cleared them but left another sink over the limit and clock skew at FF over 65 ps, and is not in ``make final`` (Taveta-DMB runs, run 18). The figures below are those of run 7b's flow up to the stock final database, which runs 8 and 9 repeated.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Taveta-DMB integration
 
 Taveta-DMB is a flat hard block in ASAP7, placed in the tiler between the geometry front end (west) and the memory fabric and command processor (east). It runs on one clock, clk at 937.5 MHz, and takes a 256-bit valid/ready stream at its west edge and sends one at its east edge. Signals use M1 to M7, and M8 and M9 carry only its supply straps, which are its supply pins. A third of the M7 tracks is left free for chip buses that pass over the block.
 
-The behaviour at the ports is specified in the Taveta-DMB interface. Figures are read from the frozen database of the base (run 9's base_eco) and its sign-off, except where a table names another run.
+The behaviour at the ports is specified in the Taveta-DMB interface. Figures are read from the frozen database of the base (run 18's base_eco) and its sign-off run, except where a table names another run. That database is not signed off: 20 clock pins miss the clock slew limit (Views, below).
 
 Outline
 -------
@@ -29,9 +29,9 @@ The outline was fixed at RTL freeze and does not change in the closure run or th
 Ports and pins
 --------------
 
-Every pin sits on the die edge. The positions below are those of run 7b, the database frozen at the netlist freeze, and run 8 and run 9 were rebuilt from it with the same placement and pins. Each position is the centre of the pin shape along the edge. The two late-change revisions keep every pin. The exact shapes are in the LEF view.
+Every pin sits on the die edge. The positions below are those of run 18, whose base was placed anew with the decoder's batch-end repair: every port keeps its edge, but against run 16's views 546 of the LEF view's 559 pins moved along their edge, some to another layer, and the spans of cp_status and of the south edge's pins other than the clocks changed. Each position is the centre of the pin shape along the edge, printed by flow/pin_tables.py from the LEF view. A late-change revision keeps every pin of the base it starts from. The exact shapes are in the LEF view.
 
-.. list-table:: Pins (run 7b and later)
+.. list-table:: Pins (run 18)
    :header-rows: 1
 
    * - Port
@@ -45,43 +45,43 @@ Every pin sits on the die edge. The positions below are those of run 7b, the dat
      - 1
      - west
      - M4
-     - y 225.90
+     - y 221.96
    * - in_data
      - in
      - 256
      - west
-     - M4 (147 bits), M6 (109 bits)
+     - M4 (156 bits), M6 (100 bits)
      - y 161.29 to 226.76
    * - in_ready
      - out
      - 1
      - west
      - M4
-     - y 226.57
+     - y 222.16
    * - out_valid
      - out
      - 1
      - east
      - M6
-     - y 221.71
+     - y 225.30
    * - out_data
      - out
      - 256
      - east
-     - M4 (181 bits), M6 (75 bits)
+     - M4 (187 bits), M6 (69 bits)
      - y 30.25 to 247.40
    * - out_ready
      - in
      - 1
      - east
      - M6
-     - y 221.58
+     - y 224.53
    * - cp_status
      - out
      - 4
      - east
-     - M4 (bit 2), M6
-     - y 216.30 to 221.97
+     - M4 (1 bit), M6 (3 bits)
+     - y 185.39 to 226.19
    * - clk
      - in
      - 1
@@ -99,31 +99,31 @@ Every pin sits on the die edge. The positions below are those of run 7b, the dat
      - 1
      - south
      - M5
-     - x 135.56
+     - x 115.79
    * - test_mode
      - in
      - 1
      - south
      - M5
-     - x 135.28
+     - x 113.77
    * - scan_en
      - in
      - 1
      - south
      - M5
-     - x 27.95
+     - x 27.66
    * - scan_in
      - in
      - 16
      - south
      - M5
-     - x 37.84 to 156.88
+     - x 30.16 to 156.68
    * - scan_out
      - out
      - 16
      - south
      - M5
-     - x 42.35 to 158.70
+     - x 41.87 to 158.32
 
 The west and east spans are set by the floorplan (the store gap nearest the middle of the west edge, and the height of the staging column on the east edge), and the clock pins by the middle of the south edge.
 
@@ -169,7 +169,7 @@ A clock mux at the root of the block's tree selects scan_clk while test_mode is 
 
 The block's registers see clk well after its clk pin. The Liberty views carry this as the clock tree path arcs of clk, and the chip's tree must feed the clk pin early by about this much, because the port budgets assume that the neighbour's registers and the block's registers see the same mean clock arrival.
 
-.. list-table:: Insertion delay from the clk pin to the flop and memory clock pins, rising edge, no derates (run 9, own clock report)
+.. list-table:: Insertion delay from the clk pin to the flop and memory clock pins, rising edge, no derates (run 18, own clock report)
    :header-rows: 1
 
    * - Corner
@@ -177,17 +177,17 @@ The block's registers see clk well after its clk pin. The Liberty views carry th
      - Latest (ps)
      - Mean (ps)
    * - SS
-     - 446.0
-     - 521.2
-     - 497.6
+     - 390.8
+     - 463.9
+     - 446.3
    * - TT
-     - 335.3
-     - 389.4
-     - 371.2
+     - 290.6
+     - 347.5
+     - 332.8
    * - FF
-     - 273.1
-     - 318.8
-     - 300.5
+     - 235.0
+     - 283.6
+     - 269.7
 
 Reset
 -----
@@ -278,7 +278,7 @@ Supply
      - 10.8
      - first at y 2.82, x 1.08 to 183.60
 
-The chip connects to the M9 straps. The block's static drop limit is 3% of the supply on each rail, counted from its M9 pins, with every memory drawing 2 mW in every cycle. The drops of the levels add, so the chip's grid must deliver the supply at the M9 pins within the chip's own budget less the block's 3%. Sign-off of run 9 measured at most 2.52% (17.7 mV) with the M9 straps as ideal sources, and a power of 139.2 mW in the sustained workload.
+The chip connects to the M9 straps. The block's static drop limit is 3% of the supply on each rail, counted from its M9 pins, with every memory drawing 2 mW in every cycle. The drops of the levels add, so the chip's grid must deliver the supply at the M9 pins within the chip's own budget less the block's 3%. Sign-off of run 18 measured at most 2.53% (17.7 mV) with the M9 straps as ideal sources, and a power of 138.7 mW in the sustained workload.
 
 Reserved M7 stripes
 -------------------
@@ -321,9 +321,9 @@ The stripes hold 968 of the 2,886 M7 tracks (33.5%), 121 tracks each. They are d
 Scan
 ----
 
-The block has 16 scan chains, shifted by scan_clk with test_mode and scan_en high. Every scan flop is an SDFH cell with only a QN output, so a chain of an odd number of flops inverts. The two flops of the reset synchronizer and the spare flops are in no chain. The chains were stitched by placement in run 7b, the database frozen at the netlist freeze, and run 8 and run 9 kept its placement and chains, so the members and ends below are those of the handed-off views. The two late-change revisions keep every pin and add their new flops to existing chains. The ordered list of every chain is ``scan_chains.txt`` beside the final database.
+The block has 16 scan chains, shifted by scan_clk with test_mode and scan_en high. Every scan flop is an SDFH cell with only a QN output, so a chain of an odd number of flops inverts. The two flops of the reset synchronizer and the spare flops are in no chain. The chains were stitched by placement and ordered by clock leaf in run 18, so the members and ends below (flow/pin_tables.py, from scan_chains.txt) are those of the base's views. A late-change revision keeps every pin and adds its new flops to existing chains. The ordered list of every chain is ``scan_chains.txt`` beside the final database.
 
-.. list-table:: Chains (run 7b and later)
+.. list-table:: Chains (run 18)
    :header-rows: 1
 
    * - Chain
@@ -334,113 +334,113 @@ The block has 16 scan chains, shifted by scan_clk with test_mode and scan_en hig
      - First flop (from scan_in)
      - Last flop
    * - 0
-     - 37.84
-     - 42.35
+     - 30.16
+     - 41.87
      - 885
      - yes
-     - ``u_lane_gen[2].u_lane.u_scheduler.ring_path[101]$_SDFF_PN0_``
-     - ``u_lane_gen[2].u_lane.u_vertex.corner3_x[14]$_DFF_P_``
+     - ``u_lane_gen[1].u_lane.u_vertex.corner3_x[9]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_vertex.edge3_x2[13]$_DFF_P_``
    * - 1
-     - 43.40
-     - 46.67
+     - 43.31
+     - 46.48
      - 885
      - yes
-     - ``u_lane_gen[2].u_lane.u_fetch.direction3[0]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_vertex.corner4_x[17]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_vertex.edge3_x1[0]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_fetch.tag3[11]$_DFF_P_``
    * - 2
-     - 48.49
-     - 53.10
+     - 49.64
+     - 54.16
      - 885
      - yes
-     - ``u_lane_gen[2].u_lane.u_vertex.edge5_y2[0]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_vertex.corner5_x[18]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_fetch.direction3[1]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_fetch.direction3[11]$_DFF_P_``
    * - 3
-     - 59.72
-     - 61.93
-     - 885
-     - yes
-     - ``u_lane_gen[2].u_lane.u_fetch.tag3[14]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_vertex.order4[2]$_DFF_P_``
-   * - 4
-     - 66.44
-     - 76.14
-     - 885
-     - yes
-     - ``u_lane_gen[2].u_lane.u_vertex.corner_x[18]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_fetch.tag3[3]$_DFF_P_``
-   * - 5
-     - 77.00
-     - 81.52
-     - 885
-     - yes
-     - ``u_lane_gen[2].u_lane.u_fetch.tag3[1]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_fetch.tag6[15]$_DFF_P_``
-   * - 6
-     - 82.86
-     - 58.48
-     - 885
-     - yes
-     - ``u_lane_gen[2].u_lane.u_evaluator.box_low_x[4]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_vertex.split5[1]$_DFF_P_``
-   * - 7
-     - 103.98
-     - 106.09
+     - 56.75
+     - 59.53
      - 886
      - no
-     - ``u_lane_gen[2].u_lane.u_evaluator.box_low_x[6]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_evaluator.tag7[5]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_fetch.direction3[15]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_fetch.direction5[13]$_DFF_P_``
+   * - 4
+     - 65.10
+     - 73.16
+     - 885
+     - yes
+     - ``u_lane_gen[2].u_lane.u_vertex.order6[6]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_evaluator.scaled_min_y[9]$_DFF_P_``
+   * - 5
+     - 76.04
+     - 80.94
+     - 885
+     - yes
+     - ``u_lane_gen[2].u_lane.u_evaluator.scaled_min_y[6]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_fetch.tag5[2]$_DFF_P_``
+   * - 6
+     - 82.76
+     - 86.51
+     - 885
+     - yes
+     - ``u_lane_gen[2].u_lane.u_fetch.direction6[7]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_vertex.split5[2]$_DFF_P_``
+   * - 7
+     - 95.82
+     - 104.08
+     - 886
+     - no
+     - ``u_lane_gen[2].u_lane.u_scheduler.ring_path[67]$_SDFF_PN0_``
+     - ``u_bank_crossbar.u_bank_gen[3].read_flops[4]$_DFF_P_``
    * - 8
-     - 108.30
-     - 112.24
+     - 105.61
+     - 111.47
      - 885
      - yes
-     - ``u_bank_crossbar.u_bank_gen[3].read_flops[7]$_DFF_P_``
-     - ``u_bank_crossbar.u_bank_gen[7].read_flops[6]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_evaluator.bound7[7]$_DFF_P_``
+     - ``u_bank_crossbar.u_bank_gen[7].read_flops[17]$_DFF_P_``
    * - 9
-     - 115.88
-     - 110.99
+     - 113.10
+     - 111.56
      - 885
      - yes
-     - ``u_bank_crossbar.u_bank_gen[7].read_flops[5]$_DFF_P_``
-     - ``u_bank_crossbar.u_bank_gen[7].write_data[9]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_evaluator.tag7[8]$_DFF_P_``
+     - ``u_bank_crossbar.u_bank_gen[7].write_data[31]$_DFF_P_``
    * - 10
-     - 119.34
-     - 129.13
+     - 119.44
+     - 130.19
      - 885
      - yes
-     - ``u_bank_crossbar.u_bank_gen[7].read_flops[1]$_DFF_P_``
-     - ``u_lane_gen[2].u_lane.u_evaluator.emit_origin_y[6]$_DFF_P_``
+     - ``u_bank_crossbar.u_bank_gen[7].read_flops[6]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_scheduler.ring_mask[152]$_DFF_P_``
    * - 11
-     - 139.69
-     - 140.46
-     - 885
-     - yes
-     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.write_slot[0]$_SDFFE_PN0P_``
-     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[3][14]$_DFF_P_``
+     - 139.50
+     - 141.71
+     - 886
+     - no
+     - ``u_lane_gen[2].u_lane.u_evaluator.tag9[15]$_DFF_P_``
+     - ``u_lane_gen[2].u_lane.u_evaluator.emit_bound[7]$_DFF_P_``
    * - 12
-     - 143.24
-     - 145.74
+     - 141.61
+     - 144.40
      - 885
      - yes
-     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[3][26]$_DFF_P_``
-     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[3][53]$_DFF_P_``
+     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[0][21]$_DFF_P_``
+     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[2][25]$_DFF_P_``
    * - 13
-     - 145.45
-     - 148.33
+     - 145.36
+     - 149.00
      - 885
      - yes
-     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[3][41]$_DFF_P_``
-     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[1].u_queue.entries[2][24]$_DFF_P_``
+     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[3][30]$_DFF_P_``
+     - ``u_emit_crossbar.u_bank_gen[3].u_lane_gen[2].u_queue.entries[2][51]$_DFF_P_``
    * - 14
-     - 150.83
-     - 152.75
+     - 149.87
+     - 152.94
      - 885
      - yes
-     - ``u_output_port.skid_data[233]$_DFFE_PP_``
-     - ``u_output_port.main_data[222]$_DFFE_PP_``
+     - ``u_emit_crossbar.u_bank_gen[3].u_writer.record_flops[23]$_DFF_P_``
+     - ``u_output_port.skid_data[221]$_DFFE_PP_``
    * - 15
-     - 156.88
-     - 158.70
+     - 156.68
+     - 158.32
      - 886
      - no
      - ``u_packer.head_record[212]$_DFF_P_``
@@ -500,33 +500,31 @@ Each timing model is written in an OpenROAD session of its own with only that co
 
 It fails where a figure differs by more than 5 ps or cannot be read. ``make signoff`` and ``make revisions`` run it after ``make handoff``. It was seen to fail on the SS model read at FF (``make check-models-bad``): out_valid reads 772.5 ps in that model against 454.4 ps in the block, and the outputs are 223 to 376 ps off, which is the error that a model written with several corners loaded would carry.
 
-.. list-table:: Liberty views of the base against the block (run 14, make check-models on run 9's base_eco, ps)
+.. list-table:: Liberty views of the base against the block (run 18, make check-models on its base_eco, ps)
    :header-rows: 1
 
    * - Corner
      - Figures compared
-     - Outputs: model earlier than the block by
-     - Outputs over 1 ps
-     - Input constraints and clock tree paths
+     - Largest difference, block later than the model
+     - Result
    * - SS
      - 1,654
-     - 0.14 to 2.83 (median 0.30)
-     - cp_status[2], in_ready, scan_out[10] to [14]
-     - within 0.001
+     - 2.54 (scan_out[7] rising)
+     - within 5 ps
    * - TT
      - 1,654
-     - 0.15 to 2.65 (median 0.29)
-     - cp_status[2], in_ready, scan_out[10], [12] to [14]
-     - within 0.001
+     - 2.14 (scan_out[7] rising)
+     - within 5 ps
    * - FF
      - 1,654
-     - 0.15 to 2.89 (median 0.30)
-     - cp_status[2], in_ready, scan_out[10], [12] to [14]
-     - within 0.001
+     - 2.46 (scan_out[7] falling)
+     - within 5 ps
+
+The per-figure listing of this run was not kept; on run 9's views (run 14) every output arc was 0.14 to 2.89 ps early with a median of 0.3 ps, and the input constraints and clock tree paths agreed within 0.001 ps.
 
 Every output arc of the models is early, never late: write_timing_model reads the output driver's delay table at the net's total capacitance, where the block's own timing reduces the extracted wire to the pin to an effective load. The largest differences are on the outputs with the longest wires to their pins; in_ready's output buffer drives about 9 fF of wire to its pin, with 10.7 ps of wire delay at FF. A chip that times the block by its models should allow 3 ps on the block's outputs for setup. Hold at the chip is not affected, since the outputs' hold is guaranteed by the block's own checks (above).
 
-The clock tree paths of the FF model are 258.5 ps (min) and 311.2 ps (max) to the flops and memories; the model's clk pin carries them as min_clock_tree_path and max_clock_tree_path, and a chip balancing its tree against the block should read them at each corner from that corner's model.
+The clock tree paths of run 18's FF model are 217.2 ps (min) and 276.2 ps (max), rising, to the flops and memories; the model's clk pin carries them as min_clock_tree_path and max_clock_tree_path, and a chip balancing its tree against the block should read them at each corner from that corner's model.
 
 This check replaces the comparison of two figures (clk to out_valid and in_valid setup) made on run 6's views, which was not repeated on later views.
 
@@ -539,9 +537,9 @@ Open points
    * - Item
      - State
    * - database
-     - The views of the base are written from run 16's base_eco, the database of the second netlist freeze, in which chains of hold buffers were merged into delay cells (Taveta-DMB runs, run 16). Its ports, pins and outline are those of run 9's database, from which release 1.0's views were written.
+     - The views of the base are written from run 18's base_eco, the database of the third netlist freeze, which carries the decoder's batch-end repair (Taveta-DMB runs, run 18). Its outline and the edges of its ports are those of earlier runs, but its pins moved along their edges (Ports and pins). Its sign-off run ended SIGNOFF FAIL on one check: 20 of 14,318 clock pins reach 77.1 ps of slew at TT against 60 (lane 2's fetch unit and pyramid bank 0's memory). Every other check passed. The views carry its timing as it is.
    * - Liberty check
-     - ``make check-models`` passes on the base's views at SS, TT and FF (run 14). Every output arc of the models is 0.1 to 2.9 ps earlier than the block; allow 3 ps on the outputs for setup at the chip.
+     - ``make check-models`` passes on the base's views at SS, TT and FF (run 18). The output arcs of the models are up to 2.5 ps earlier than the block; allow 3 ps on the outputs for setup at the chip.
    * - supply pins in the Liberty views
      - write_timing_model lists VDD and VSS as plain input pins of no capacitance, where the LEF has them as supply pins.
    * - clock-to-output arcs
@@ -551,6 +549,6 @@ Open points
    * - constraints
      - Both SDC views source the sign-off helper that provides at_mean_arrival, so a chip flow that reads them needs that helper or the budgets written against its own clock.
    * - late changes
-     - The early emit and arbitration aging revisions get their own views from ``make handoff VARIANT=eco1`` and ``VARIANT=eco2`` on their databases, committed in views/eco1 and views/eco2 from run 12 (eco1's fourth and eco2's second timing round). Their ports, pins and stripes stay as in the base (sign-off's frozen check). Both revisions end SIGNOFF PASS (Taveta-DMB runs, run 12), with setup at SS of +41.2 ps on eco1 and +10.8 ps on eco2, so eco2 keeps the least margin of the three databases. Runs 14 and 15 rebuilt taveta_dmb-eco2 and taveta_dmb-eco1 by ``make eco2`` and ``make eco1`` alone from a clean checkout, with the same DEF, netlist and views, and ``signoff run --release`` ends SIGNOFF PASS on each rebuilt database. The views of both revisions pass ``make check-models`` at SS, TT and FF, with the same differences as the base's.
+     - The early emit and arbitration aging revisions get their own views from ``make handoff VARIANT=eco1`` and ``VARIANT=eco2`` on their databases. views/eco1 and views/eco2 still hold release 1.0's views of run 12 (eco1's fourth and eco2's second timing round), built on run 9's freeze with the decoder before the batch-end repair and with run 9's pins, so they match neither the base's views nor its behaviour behind a batch end. Both revisions must be built again on run 18's freeze (``make eco1``, ``make eco2``) before a chip takes them.
    * - release
-     - Release 1.0 (Taveta-DMB runs, run 15) is the base and both revisions as rebuilt from a clean checkout in runs 13 to 15, each ending SIGNOFF PASS under ``signoff run --release``. It ships with the hold-buffer bar of the closure missed (5,701 hold buffers against 4,000, on the base and both revisions); the buffers sit inside the block, and sign-off's timing, area and power figures include them. Run 16 froze the base again with 3,873 hold cells. The revisions in views/eco1 and views/eco2 are still release 1.0's, built on run 9's freeze, so a chip that takes all three levels together takes them from the release 1.0 tag until the revisions are rebuilt. Run 17 changed the base's hold repair (Taveta-DMB runs, run 17); its database is not yet signed off and gives no views, and the views of the base stay run 16's until it is.
+     - Release 1.0 (Taveta-DMB runs, run 15) is the base and both revisions as rebuilt from a clean checkout in runs 13 to 15, each ending SIGNOFF PASS under ``signoff run --release``. Its decoder lets a packet behind a batch end act before the batch end's marker has been sent (cp_status bit 2, load_wait, the counters and loads), and it misses the hold-buffer bar of the closure (5,701 hold buffers against 4,000). A chip that takes release 1.0 must not rely on the done pulse as a fence for the packets behind a batch end.

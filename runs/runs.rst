@@ -226,3 +226,14 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 85,037 standard cells (own check-final)
      - 12,201 um2 of standard cells
      - r15_delay_cell_hold
+   * - 18
+     - 90745a1 (decoder batch-end repair)
+     - one make signoff from a fresh clone to the second ECO round (3 h 8 min); netlist and views recorded on that database, which is not signed off
+     - +32.6 (sign-off, SS)
+     - 0
+     - +10.6 and +5.0 (sign-off, SS and FF), 2,888 hold cells
+     - 0
+     - SIGNOFF FAIL on clock slew alone (20 pins, 77.1 ps at TT against 60); a third round that moved clock buffers left one pin over and FF skew over 65 ps, and was left out of make final
+     - 84,981 placed cells (sign-off placement, second round)
+     - 12,173 um2 of standard cells (second round)
+     - r16_batch_end_repair
