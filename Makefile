@@ -37,21 +37,24 @@ function:
 synth floorplan place cts route timing flow-ci check-floorplan check-constraints:
 	$(FLOW) $@
 
-# The stock final stage, then two scripted ECO rounds on its routed database
+# The stock final stage, then three scripted ECO rounds on its routed database
 # (hold and slew repair, incremental route, fill). Hold is repaired with the
 # library's delay cells at the tree stage and in the rounds
 # (flow/hold_repair.tcl). The first round's route releases the held nets
 # whose wires cross its new cells, and a rerouted net can come out longer: in
 # run 17 one went to 361 ps of slew at SS (net8577, a BUFx2 with 9 loads), and
 # in run 18 one endpoint to 3.3 ps short of hold at FF. The second round
-# repairs such misses on the routed database and writes the final database of
-# the base as the variant base_eco. A round with ECO_CLOCK_SLEW also moves
-# clock buffers (flow/eco_repair.tcl); run 18 tried it as a third round and
-# left it out of make final (Taveta-DMB runs, run 18).
+# repairs such misses on the routed database. The third (ECO_CLOCK_SLEW)
+# gives the clock pins that the tree builder left far from their leaf buffer
+# a buffer of their own next to them (flow/eco_repair.tcl; run 18's sign-off
+# failed its clock slew limit at 20 such pins), repairs the hold that this
+# costs, and writes the final database of the base as the variant base_eco.
 final:
 	$(FLOW) final
 	$(FLOW) eco-repair ECO_BASE_VARIANT=base ECO_VARIANT=base_round1
-	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round1 ECO_VARIANT=$(FINAL_VARIANT) ECO_CELL_PREFIX=eco_final
+	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round1 ECO_VARIANT=base_round2 ECO_CELL_PREFIX=eco_final
+	$(FLOW) eco-repair ECO_BASE_VARIANT=base_round2 ECO_VARIANT=$(FINAL_VARIANT) ECO_CELL_PREFIX=eco_clock \
+	  ECO_CLOCK_SLEW=58
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(CI_ODB)

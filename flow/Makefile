@@ -63,8 +63,9 @@ ECO_HOLD_CHAINS ?=
 HOLD_CHAIN_SETUP_FLOOR ?= 50
 HOLD_TRIM_SLACK ?= 25
 ECO_CELL_PREFIX ?= eco_hold
-# clock pins above this slew in ps by the extraction get their driving buffer
-# moved to the middle of its sinks (flow/eco_repair.tcl); empty for none
+# clock pins above this slew in ps by the extraction get a clock buffer of
+# their own next to them, or their buffer moves to them where they are all
+# its sinks (flow/eco_repair.tcl); empty for none
 ECO_CLOCK_SLEW ?=
 
 # a repair trial on the routed database of TRIAL_BASE_VARIANT (flow/repair_trial.tcl):

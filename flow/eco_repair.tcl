@@ -222,13 +222,22 @@ if { [env_var_exists_and_non_empty ECO_REPLACE_PATHS] } {
 }
 
 # Clock pins over ECO_CLOCK_SLEW ps by the extraction, where that is set: the
-# tree builder can leave a leaf buffer tens of um from its sinks (run 18: three
-# leaves of lane 2's fetch unit 40 to 85 um away, and the delay stage in front
-# of a memory), and their far sinks then miss sign-off's clock slew limit. The
-# buffer that drives such pins moves to the mean of those pins' places (a
-# memory's pin, not the memory's middle) and is legalized with every other cell
-# locked; its input net grows, its output net shrinks, and the round's route
-# takes both, since the cell has moved.
+# tree builder can leave a leaf buffer tens of um from some of its sinks (run
+# 18: leaves of lane 2's fetch unit with sinks 40 to 85 um away, and the delay
+# stage in front of a memory), and those far sinks then miss sign-off's clock
+# slew limit. For each buffer that drives such pins, the sinks over the limit
+# and every other sink of its net that lies nearer their mean than the buffer
+# form a far group. Where the far group is only part of the net, a new buffer
+# of the same cell, fed from the buffer's own input net, drives the far group
+# from the group's mean, and the buffer keeps its near sinks where it stands.
+# Where the far group is the whole net (the delay stage of a memory), the
+# buffer moves to the group's mean (a memory's pin, not the memory's middle).
+# New and moved buffers are legalized with every other cell locked, and the
+# round's route takes their nets. Moving a shared leaf to its far sinks
+# instead (run 18's third round) cleared the far pins but gave the near ones
+# the long wire, one of them at 81.2 ps, and raised FF skew from 48.6 to
+# 68.8 ps; the split leaves every existing sink with a wire no longer than it
+# had.
 proc pin_slew_ps { pin } {
   set vertex [lindex [$pin vertices] 0]
   set slew 0.0
@@ -241,9 +250,28 @@ proc pin_slew_ps { pin } {
   # the vertex gives seconds
   return [expr { $slew < 1e-6 ? $slew * 1e12 : $slew }]
 }
+# a sink's place: a memory's pin, else the cell's middle
+proc sink_center { iterm } {
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    set box [$iterm getBBox]
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  return [cell_center [$iterm getInst]]
+}
+proc mean_center { iterms } {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [sink_center $iterm] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  return [list [expr { round($sum_x / double([llength $iterms])) }] [expr { round($sum_y / double([llength $iterms])) }]]
+}
+set clock_prefix [expr { [env_var_exists_and_non_empty ECO_CELL_PREFIX] ? $::env(ECO_CELL_PREFIX) : "eco_hold" }]
 if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
   set clock_limit $::env(ECO_CLOCK_SLEW)
-  set clock_movers [dict create]
+  set clock_drivers [dict create]
   set clock_worst 0.0
   foreach pin [all_registers -clock_pins] {
     set slew [pin_slew_ps $pin]
@@ -261,46 +289,85 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
         if { [[$driver getMaster] getName] ni {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} } {
           error "eco clock: [get_full_name $pin] at [format %.1f $slew] ps is driven by [$driver getName] ([[$driver getMaster] getName]), which is no clock buffer"
         }
-        dict lappend clock_movers [$driver getName] $iterm
+        dict lappend clock_drivers [$driver getName] $iterm
         puts [format "eco clock: %s %.1f ps, driven by %s" [get_full_name $pin] $slew [$driver getName]]
       }
     }
   }
-  puts [format "eco clock: worst clock pin slew %.1f ps, %d drivers to move, limit %s ps" \
-    $clock_worst [dict size $clock_movers] $clock_limit]
+  puts [format "eco clock: worst clock pin slew %.1f ps, %d drivers with pins over the limit of %s ps" \
+    $clock_worst [dict size $clock_drivers] $clock_limit]
   set dbu [$block getDbUnitsPerMicron]
-  dict for {name sinks} $clock_movers {
+  set clock_new {}
+  set clock_moved {}
+  set split_count 0
+  dict for {name far} $clock_drivers {
     set driver [$block findInst $name]
-    set xs {}
-    set ys {}
-    foreach other $sinks {
-      lassign [cell_center [$other getInst]] x y
-      if { [[[$other getInst] getMaster] isBlock] } {
-        # a memory's pin, not the middle of the memory
-        set box [$other getBBox]
-        set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-        set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set out_net {}
+    set in_net {}
+    foreach iterm [$driver getITerms] {
+      if { [$iterm getSigType] ne "SIGNAL" && [$iterm getSigType] ne "CLOCK" } {
+        continue
       }
-      lappend xs $x
-      lappend ys $y
+      if { [$iterm isOutputSignal] } {
+        set out_net [$iterm getNet]
+        set out_term [[$iterm getMTerm] getName]
+      } elseif { [$iterm isInputSignal] } {
+        set in_net [$iterm getNet]
+        set in_term [[$iterm getMTerm] getName]
+      }
     }
-    set sum_x 0
-    set sum_y 0
-    foreach x $xs y $ys {
-      set sum_x [expr { $sum_x + $x }]
-      set sum_y [expr { $sum_y + $y }]
-    }
-    set target_x [expr { round($sum_x / double([llength $xs])) }]
-    set target_y [expr { round($sum_y / double([llength $ys])) }]
+    lassign [mean_center $far] far_x far_y
     lassign [cell_center $driver] x y
+    set sinks {}
+    set group {}
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm getInst] eq $driver } {
+        continue
+      }
+      lappend sinks $iterm
+      lassign [sink_center $iterm] sx sy
+      if { $iterm in $far
+           || abs($sx - $far_x) + abs($sy - $far_y) < abs($sx - $x) + abs($sy - $y) } {
+        lappend group $iterm
+      }
+    }
+    lassign [mean_center $group] target_x target_y
     set master [$driver getMaster]
-    $driver setOrient R0
-    $driver setLocation [expr { $target_x - [$master getWidth] / 2 }] [expr { $target_y - [$master getHeight] / 2 }]
-    lappend replaced $driver
-    puts [format "eco clock: %s from (%.1f, %.1f) to (%.1f, %.1f), %d sinks over the limit" $name [expr { $x / double($dbu) }] \
-      [expr { $y / double($dbu) }] [expr { $target_x / double($dbu) }] [expr { $target_y / double($dbu) }] [llength $xs]]
+    if { [llength $group] == [llength $sinks] } {
+      $driver setOrient R0
+      $driver setLocation [expr { $target_x - [$master getWidth] / 2 }] [expr { $target_y - [$master getHeight] / 2 }]
+      lappend replaced $driver
+      lappend clock_moved $driver
+      puts [format "eco clock: %s from (%.1f, %.1f) to (%.1f, %.1f), all %d sinks, %d over the limit" $name \
+        [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
+        [expr { $target_x / double($dbu) }] [expr { $target_y / double($dbu) }] [llength $sinks] [llength $far]]
+      continue
+    }
+    incr split_count
+    set new_name ${clock_prefix}_clock_$split_count
+    set new_net [odb::dbNet_create $block ${clock_prefix}_clock_net_$split_count]
+    $new_net setSigType CLOCK
+    if { [$out_net getNonDefaultRule] ne "NULL" } {
+      $new_net setNonDefaultRule [$out_net getNonDefaultRule]
+    }
+    set buffer [odb::dbInst_create $block $master $new_name]
+    [$buffer findITerm $in_term] connect $in_net
+    [$buffer findITerm $out_term] connect $new_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $buffer setOrient R0
+    $buffer setLocation [expr { $target_x - [$master getWidth] / 2 }] [expr { $target_y - [$master getHeight] / 2 }]
+    $buffer setPlacementStatus PLACED
+    lappend replaced $buffer
+    lappend clock_new $buffer
+    puts [format "eco clock: %s (%s) at (%.1f, %.1f) takes %d of %s's %d sinks, %d of them over the limit;\
+      %s stays at (%.1f, %.1f)" $new_name [$master getName] \
+      [expr { $target_x / double($dbu) }] [expr { $target_y / double($dbu) }] [llength $group] $name \
+      [llength $sinks] [llength $far] $name [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
   }
-  if { [dict size $clock_movers] > 0 } {
+  if { [llength $clock_new] + [llength $clock_moved] > 0 } {
     set held {}
     foreach inst [$block getInsts] {
       if { $inst ni $replaced && [$inst getPlacementStatus] eq "PLACED" } {
@@ -315,11 +382,12 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }
-    foreach name [dict keys $clock_movers] {
-      lassign [cell_center [$block findInst $name]] x y
-      puts [format "eco clock: %s legalized at (%.1f, %.1f)" $name [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    foreach inst [concat $clock_new $clock_moved] {
+      lassign [cell_center $inst] x y
+      puts [format "eco clock: %s legalized at (%.1f, %.1f)" [$inst getName] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
     }
   }
+  puts "eco clock: [llength $clock_new] buffers added, [llength $clock_moved] moved"
 }
 
 # nets that the repairs change are estimated from their placement and the
