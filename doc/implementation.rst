@@ -271,15 +271,17 @@ Detailed routing, filling and the final stage follow the stock flow. The final r
 ECO round
 ~~~~~~~~~
 
-The last hold and slew misses appear only with the routed wires, so ``flow/eco_repair.tcl`` repairs them on the routed database after the final stage (``make final`` runs it twice as ``make -f flow/Makefile eco-repair``, at a pinned NUM_CORES). It reads the final database and its SPEF for each corner and removes the fillers. repair_design then works to a 10% slew and capacitance margin and repair_timing to a 5 ps hold margin, with the changed nets estimated from placement and the others keeping their extracted parasitics. An endpoint that repair_timing leaves short (RSZ-0064) gets an HB1xp67 delay cell by insert_buffer, if its setup slack is at least 50 ps. Every unchanged cell is LOCKED around detailed_placement, so only new and resized cells move. The nets whose pins were added, removed, resized or moved lose their wires, and ``flow/eco_route.tcl`` routes them alone against the wires of every other net, which it holds unchanged. A plain detailed_route on the routed database reroutes the whole die from its first iteration (run 7b: 69 minutes an iteration at 37.3 GB) and stopped there on a pin that the round had not touched (DRT-1231).
+The last hold and slew misses appear only with the routed wires, so ``flow/eco_repair.tcl`` repairs them on the routed database after the final stage (``make final`` runs it three times as ``make -f flow/Makefile eco-repair``, at a pinned NUM_CORES). It reads the final database and its SPEF for each corner and removes the fillers. repair_design then works to a 10% slew and capacitance margin and repair_timing to a 5 ps hold margin, with the changed nets estimated from placement and the others keeping their extracted parasitics. An endpoint that repair_timing leaves short (RSZ-0064) gets an HB1xp67 delay cell by insert_buffer, if its setup slack is at least 50 ps. Every unchanged cell is LOCKED around detailed_placement, so only new and resized cells move. The nets whose pins were added, removed, resized or moved lose their wires, and ``flow/eco_route.tcl`` routes them alone against the wires of every other net, which it holds unchanged. A plain detailed_route on the routed database reroutes the whole die from its first iteration (run 7b: 69 minutes an iteration at 37.3 GB) and stopped there on a pin that the round had not touched (DRT-1231).
 
 Hold repair at the tree stage and in the ECO round may use the library's HB delay cells (``flow/hold_repair.tcl``, with the cells named in HOLD_DELAY_CELLS in ``flow/config.mk``). The platform's dont-use list bars them together with its other xp67 cells, and the stock repair strung BUFx2 cells of 12 to 14 ps each at FF instead: on the database of run 9, 1,341 of the 3,740 chains of hold buffers held two to five of them. The procedure frees HB1xp67 to HB4xp67 (LVT) for one hold repair, bars them again, and then repairs hold a second time with the buffers, for any endpoint where no delay cell fits within the setup slack. repair_timing takes one cell for all of its insertions, the buffer with the most hold delay per area, and among these that is HB4xp67 (32 to 40 ps at FF, 56 to 81 ps at SS). Setup and slew repair never see the delay cells, and the global route stage's repair keeps the stock buffers. On the placement of runs 13 and 17 the tree stage placed 2,513 HB4xp67 cells where the stock repair had placed 5,097 BUFx2 cells (counted by name in the databases after the stage), and left no endpoint to the pass with buffers. The global route stage then added 158 buffers, where it had added 245 (run 17).
 
-Run 16 reached the hold-buffer bar in another way, on the routed database: a first ECO round merged each chain of buffers into one or two delay cells (``flow/hold_chains.tcl``, ECO_HOLD_CHAINS), and its route released 1,424 held nets, one of which came back over the slew limit, so a second round was needed. The two rounds made ``make signoff`` about seven hours long, longer than a working session on this machine. The merge remains in the flow as an option of the round, and ``make final`` does not use it. A round's route releases the held nets whose M2 wires cross a pin of a new or moved cell (413 in run 17's round, 1,424 in run 16's first), and a rerouted net can come out longer: in run 17 net8577, a BUFx2 with nine loads, went to 361 ps of slew at SS, and in run 16 a 63-load net went to 342 ps. ``make final`` therefore runs a second round (base_round1 to base_eco), which repairs such misses on the routed database in the same way and changes few nets; with the delay cells this second round has not yet run (run 17 ended with the first). The chains are rewired by connecting pins and not by remove_buffers, because the round's incremental global router stops on remove_buffers' net merge (GRT-0703). The revisions' rounds never merge, since every cell that they change counts against their budget.
+Run 16 reached the hold-buffer bar in another way, on the routed database: a first ECO round merged each chain of buffers into one or two delay cells (``flow/hold_chains.tcl``, ECO_HOLD_CHAINS), and its route released 1,424 held nets, one of which came back over the slew limit, so a second round was needed. The two rounds made ``make signoff`` about seven hours long, longer than a working session on this machine. The merge remains in the flow as an option of the round, and ``make final`` does not use it. A round's route releases the held nets whose M2 wires cross a pin of a new or moved cell (413 in run 17's round, 1,424 in run 16's first), and a rerouted net can come out longer: in run 17 net8577, a BUFx2 with nine loads, went to 361 ps of slew at SS, and in run 16 a 63-load net went to 342 ps. ``make final`` therefore runs a second round (base_round1 to base_round2), which repairs such misses on the routed database in the same way and changes few nets (run 18: 11 delay cells). The chains are rewired by connecting pins and not by remove_buffers, because the round's incremental global router stops on remove_buffers' net merge (GRT-0703). The revisions' rounds never merge, since every cell that they change counts against their budget.
 
 ``flow/eco_route.tcl`` writes the design as DEF and starts a scratch OpenROAD session from it (a session started from the database crashed). The scratch session removes the cells outside a box around the changed nets' pins with a 5 um margin (ECO_ROUTE_MARGIN), shrinks the die to that box and the cells kept, cuts the supply wires to it, and turns every routed net into a special net whose shapes are its wire shapes in the die, so that the router keeps them. The patches of a wire (RECT in the DEF, such as minimum-area patches) are read from its wire data and kept too, because odb's path iterator leaves them out; without them the route of run 8 put 91 line ends and corners of changed nets within spacing of held patches, which sign-off found (Taveta-DMB runs, run 9). It runs pin access, a global route that may go over capacity, and detailed_route without its own pin access, and writes the changed nets' wires as decoded. The main session encodes them into the database again. Before the first scratch session two kinds of held nets are released to the route, since the router cannot move a held wire: those whose M1 or V1 shapes lie on a new or moved cell (the caller lists these cells in ECO_ROUTE_CELLS), and those whose M2 wires cross a signal pin of such a cell and so take its via positions. The changed nets are grouped by tiles of ECO_ROUTE_GROUP_UM (185 um, so two rows), each group routed in a scratch session of its own with the groups before it held. A scratch route stops after 10 iterations (ECO_ROUTE_END_ITER), since a short against a held wire does not go by iterations; in run 8 one such route stayed at 6 M2 shorts from its fifth iteration on.
 
-Each group's result is checked in a separate session (the router keeps the design of its first check in a session): every changed net has a wire that joins all its pins, every held wire has the same encoding as before the route (length and CRC of its data), no net but those of later groups lacks a wire, the changed nets have no antenna violation, and drt::check_drc around each changed net's pins and wires, in boxes one micron larger, finds no marker on a changed net of a type that it does not also report between held wires alone in the same boxes. drt::check_drc reports end-of-line, spacing and corner markers on wiring that the router finished clean (run 8: 387 in the boxes of one group), so markers of those types on a changed net are listed and do not fail; this is weaker than a clean check, and the sign-off DRC deck on the GDS is what judges them. A held net in a violation with a changed net, in the scratch route or in that check, is released and routed again, at most three sessions a group. The check was seen to fail on a copy with one held wire altered and on one with a changed net cut, in the test that came with the script (117 nets in a 20 x 20 um cluster of run 7b, 26 minutes at 5.0 GB; that build is not kept). On the kit's asap7 example design (gcd) it passed a route of 16 new buffers in four groups, with only the check_drc markers that the example's stock final database also has, where the first version without the release of held pin-access shapes left M1 shorts against the new cells. On a copy of that result with one new buffer moved a micron onto its neighbours, the check failed on 8 markers on changed nets (shorts and minimum area) and 2 open pins. Each round then fills, connects the supplies and writes ``6_1_fill.odb`` of its variant (base_round1, then base_eco for the base), and the stock final report and GDS follow there. The final database of the base is that of base_eco.
+Each group's result is checked in a separate session (the router keeps the design of its first check in a session): every changed net has a wire that joins all its pins, every held wire has the same encoding as before the route (length and CRC of its data), no net but those of later groups lacks a wire, the changed nets have no antenna violation, and drt::check_drc around each changed net's pins and wires, in boxes one micron larger, finds no marker on a changed net of a type that it does not also report between held wires alone in the same boxes. drt::check_drc reports end-of-line, spacing and corner markers on wiring that the router finished clean (run 8: 387 in the boxes of one group), so markers of those types on a changed net are listed and do not fail; this is weaker than a clean check, and the sign-off DRC deck on the GDS is what judges them. A held net in a violation with a changed net, in the scratch route or in that check, is released and routed again, at most three sessions a group. The check was seen to fail on a copy with one held wire altered and on one with a changed net cut, in the test that came with the script (117 nets in a 20 x 20 um cluster of run 7b, 26 minutes at 5.0 GB; that build is not kept). On the kit's asap7 example design (gcd) it passed a route of 16 new buffers in four groups, with only the check_drc markers that the example's stock final database also has, where the first version without the release of held pin-access shapes left M1 shorts against the new cells. On a copy of that result with one new buffer moved a micron onto its neighbours, the check failed on 8 markers on changed nets (shorts and minimum area) and 2 open pins. Each round then fills, connects the supplies and writes ``6_1_fill.odb`` of its variant (base_round1, base_round2, then base_eco for the base), and the stock final report and GDS follow there. The final database of the base is that of base_eco.
+
+The third round of ``make final`` (base_round2 to base_eco) also mends clock pins that the tree builder left far from their leaf buffer (ECO_CLOCK_SLEW, 58 ps by the extraction). The builder can place a leaf buffer at one end of its cluster: in run 18, leaves of lane 2's fetch unit drove flops 40 to 85 um away, and 20 clock pins reached 77.1 ps of slew at TT against sign-off's 60. For each buffer that drives a clock pin over the limit, the pins over it and every other sink of the net that lies nearer their mean than the buffer form a far group. Where that group is only part of the net, a new buffer of the same cell, fed from the buffer's own input net, drives the group from its mean, and the buffer keeps the near sinks; where the group is the whole net, the buffer moves to the group's mean (a memory's pin, not the memory's middle). The new and moved buffers are legalized with every other cell locked, and the round then repairs hold and routes the changed nets like the others. No existing sink gets a longer wire from its buffer, so the tree's latest arrival does not grow: in run 19 six buffers were added and two moved, the worst clock slew at TT fell to 49.4 ps, and skew stayed within 0.2 ps of the second round's. Moving each shared leaf to its far sinks instead (run 18's third round) gave the near sinks the long wire, left one of them at 81.2 ps and raised skew at FF from 48.6 to 68.8 ps.
 
 Constraints
 -----------
@@ -491,7 +493,7 @@ Scan shift
 Results so far
 ~~~~~~~~~~~~~~
 
-The own checks last ran on run 16's base_eco, the database of the second netlist freeze, with its extracted SPEF, its netlist and its scan chain file (``make -k own-checks``). The memory figures rest on the typical memory views, so they are estimates.
+The own checks last ran on run 19's base_eco, the database of the fourth netlist freeze, with its extracted SPEF, its netlist and its scan chain file (``make -k own-checks`` inside ``make -o final signoff``). The memory figures rest on the typical memory views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -499,15 +501,15 @@ The own checks last ran on run 16's base_eco, the database of the second netlist
    * - Check
      - Result
    * - clock-report, SS
-     - skew 75.5 ps (flops 51.5, memories 69.2), insertion 498.2 ps, within the 100 ps bar
+     - skew 73.2 ps (flops 73.2, memories 64.5), mean insertion 446.4 ps, within the 100 ps bar
    * - clock-report, TT
-     - skew 54.1 ps, insertion 371.6 ps, within 80 ps
+     - skew 57.0 ps, mean insertion 332.9 ps, within 80 ps
    * - clock-report, FF
-     - skew 45.7 ps, insertion 300.8 ps, within 65 ps
+     - skew 48.8 ps, mean insertion 269.7 ps, within 65 ps
    * - check-final
-     - SLVT 8.3% of 86,008 cells (6.4% of the area), 968 of 2,886 M7 tracks reserved (33.5%) with none of 3,747 routed M7 signal shapes in them, height over width 1.5000
+     - SLVT 4.2% of 85,000 cells (3.2% of the area), 968 of 2,886 M7 tracks reserved (33.5%) with none of 2,917 routed M7 signal shapes in them, height over width 1.5000
    * - hold-buffers
-     - 3,873 (scan links 844, memory inputs 668, other 2,361), within the 4,000 bar; 5,701 on run 9's database before the merge of hold chains
+     - 2,901 (scan links 762, memory inputs 201, other 1,938), within the 4,000 bar; 3,873 on run 16's database and 5,701 on run 9's
    * - xprop
      - no unknown control output in 64 cycles, RTL and final netlist
    * - scan-shift
@@ -516,7 +518,7 @@ The own checks last ran on run 16's base_eco, the database of the second netlist
 Status
 ------
 
-Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan order by clock leaf and the memory clock advance to a routed database with 0 router violations, and run 8 rebuilt it on 14 threads for the detailed route (1 h 36 min). Its stock final database left hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins at SS) to the ECO round. Run 9's ECO round, with the route of the changed nets alone against the held wiring and its patches, wrote base_eco, which ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was the frozen database of release 1.0 (Taveta-DMB runs, run 9). Run 16 added the merge of hold chains in a first round and a second round after it (Taveta-DMB runs, run 16). Run 17 replaced the merge by hold repair with delay cells at the tree stage and in the rounds (Taveta-DMB runs, run 17). Run 18 rebuilt the base with the decoder's batch-end repair in one make from a fresh clone; its base_eco, after two rounds, is the netlist of record and is not signed off: 20 clock pins of lane 2's fetch unit and a memory reach 77.1 ps of slew at TT against 60, where the tree builder left their leaf buffers 27 to 85 um away. Moving those buffers in a third round (ECO_CLOCK_SLEW) cleared them but left another sink over the limit and clock skew at FF over 65 ps, and is not in ``make final`` (Taveta-DMB runs, run 18). The figures below are those of run 7b's flow up to the stock final database, which runs 8 and 9 repeated.
+Run 7b took the frozen RTL (commit d12926e) with the balanced tree, the scan order by clock leaf and the memory clock advance to a routed database with 0 router violations, and run 8 rebuilt it on 14 threads for the detailed route (1 h 36 min). Its stock final database left hold (-6.1 ps at FF on 44 endpoints) and slew (44 pins at SS) to the ECO round. Run 9's ECO round, with the route of the changed nets alone against the held wiring and its patches, wrote base_eco, which ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was the frozen database of release 1.0 (Taveta-DMB runs, run 9). Run 16 added the merge of hold chains in a first round and a second round after it (Taveta-DMB runs, run 16). Run 17 replaced the merge by hold repair with delay cells at the tree stage and in the rounds (Taveta-DMB runs, run 17). Run 18 rebuilt the base with the decoder's batch-end repair in one make from a fresh clone; after two rounds 20 clock pins of lane 2's fetch unit and a memory reached 77.1 ps of slew at TT against 60, where the tree builder left their leaf buffers 27 to 85 um away (Taveta-DMB runs, run 18). Run 19 ran the third round, which gives such pins a buffer of their own, on that database; its base_eco ended SIGNOFF PASS (setup +35.8 ps at SS, hold +4.9 ps at FF, clock slew 49.4 ps at TT) and is the fourth netlist freeze (Taveta-DMB runs, run 19). The figures below are those of run 7b's flow up to the stock final database, which runs 8 and 9 repeated.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Taveta-DMB integration
 
 Taveta-DMB is a flat hard block in ASAP7, placed in the tiler between the geometry front end (west) and the memory fabric and command processor (east). It runs on one clock, clk at 937.5 MHz, and takes a 256-bit valid/ready stream at its west edge and sends one at its east edge. Signals use M1 to M7, and M8 and M9 carry only its supply straps, which are its supply pins. A third of the M7 tracks is left free for chip buses that pass over the block.
 
-The behaviour at the ports is specified in the Taveta-DMB interface. Figures are read from the frozen database of the base (run 18's base_eco) and its sign-off run, except where a table names another run. That database is not signed off: 20 clock pins miss the clock slew limit (Views, below).
+The behaviour at the ports is specified in the Taveta-DMB interface. Figures are read from the frozen database of the base (run 19's base_eco) and its sign-off run, which ended SIGNOFF PASS, except where a table names another run.
 
 Outline
 -------
@@ -29,7 +29,7 @@ The outline was fixed at RTL freeze and does not change in the closure run or th
 Ports and pins
 --------------
 
-Every pin sits on the die edge. The positions below are those of run 18, whose base was placed anew with the decoder's batch-end repair: every port keeps its edge, but against run 16's views 546 of the LEF view's 559 pins moved along their edge, some to another layer, and the spans of cp_status and of the south edge's pins other than the clocks changed. Each position is the centre of the pin shape along the edge, printed by flow/pin_tables.py from the LEF view. A late-change revision keeps every pin of the base it starts from. The exact shapes are in the LEF view.
+Every pin sits on the die edge. The positions below are those of run 18, whose base was placed anew with the decoder's batch-end repair; run 19's third ECO round added clock buffers inside the block and left every pin as it was (its LEF view differs from run 18's only in obstruction rectangles): every port keeps its edge, but against run 16's views 546 of the LEF view's 559 pins moved along their edge, some to another layer, and the spans of cp_status and of the south edge's pins other than the clocks changed. Each position is the centre of the pin shape along the edge, printed by flow/pin_tables.py from the LEF view. A late-change revision keeps every pin of the base it starts from. The exact shapes are in the LEF view.
 
 .. list-table:: Pins (run 18)
    :header-rows: 1
@@ -169,7 +169,7 @@ A clock mux at the root of the block's tree selects scan_clk while test_mode is 
 
 The block's registers see clk well after its clk pin. The Liberty views carry this as the clock tree path arcs of clk, and the chip's tree must feed the clk pin early by about this much, because the port budgets assume that the neighbour's registers and the block's registers see the same mean clock arrival.
 
-.. list-table:: Insertion delay from the clk pin to the flop and memory clock pins, rising edge, no derates (run 18, own clock report)
+.. list-table:: Insertion delay from the clk pin to the flop and memory clock pins, rising edge, no derates (run 19, own clock report)
    :header-rows: 1
 
    * - Corner
@@ -177,16 +177,16 @@ The block's registers see clk well after its clk pin. The Liberty views carry th
      - Latest (ps)
      - Mean (ps)
    * - SS
-     - 390.8
+     - 390.7
      - 463.9
-     - 446.3
+     - 446.4
    * - TT
-     - 290.6
-     - 347.5
-     - 332.8
+     - 290.5
+     - 347.6
+     - 332.9
    * - FF
      - 235.0
-     - 283.6
+     - 283.8
      - 269.7
 
 Reset
@@ -278,7 +278,7 @@ Supply
      - 10.8
      - first at y 2.82, x 1.08 to 183.60
 
-The chip connects to the M9 straps. The block's static drop limit is 3% of the supply on each rail, counted from its M9 pins, with every memory drawing 2 mW in every cycle. The drops of the levels add, so the chip's grid must deliver the supply at the M9 pins within the chip's own budget less the block's 3%. Sign-off of run 18 measured at most 2.53% (17.7 mV) with the M9 straps as ideal sources, and a power of 138.7 mW in the sustained workload.
+The chip connects to the M9 straps. The block's static drop limit is 3% of the supply on each rail, counted from its M9 pins, with every memory drawing 2 mW in every cycle. The drops of the levels add, so the chip's grid must deliver the supply at the M9 pins within the chip's own budget less the block's 3%. Sign-off of run 19 measured at most 2.53% (17.7 mV) with the M9 straps as ideal sources, and a power of 138.7 mW in the sustained workload.
 
 Reserved M7 stripes
 -------------------
@@ -321,7 +321,7 @@ The stripes hold 968 of the 2,886 M7 tracks (33.5%), 121 tracks each. They are d
 Scan
 ----
 
-The block has 16 scan chains, shifted by scan_clk with test_mode and scan_en high. Every scan flop is an SDFH cell with only a QN output, so a chain of an odd number of flops inverts. The two flops of the reset synchronizer and the spare flops are in no chain. The chains were stitched by placement and ordered by clock leaf in run 18, so the members and ends below (flow/pin_tables.py, from scan_chains.txt) are those of the base's views. A late-change revision keeps every pin and adds its new flops to existing chains. The ordered list of every chain is ``scan_chains.txt`` beside the final database.
+The block has 16 scan chains, shifted by scan_clk with test_mode and scan_en high. Every scan flop is an SDFH cell with only a QN output, so a chain of an odd number of flops inverts. The two flops of the reset synchronizer and the spare flops are in no chain. The chains were stitched by placement and ordered by clock leaf in run 18, and run 19's third ECO round kept them, so the members and ends below (flow/pin_tables.py, from scan_chains.txt) are those of the base's views. A late-change revision keeps every pin and adds its new flops to existing chains. The ordered list of every chain is ``scan_chains.txt`` beside the final database.
 
 .. list-table:: Chains (run 18)
    :header-rows: 1
@@ -500,7 +500,7 @@ Each timing model is written in an OpenROAD session of its own with only that co
 
 It fails where a figure differs by more than 5 ps or cannot be read. ``make signoff`` and ``make revisions`` run it after ``make handoff``. It was seen to fail on the SS model read at FF (``make check-models-bad``): out_valid reads 772.5 ps in that model against 454.4 ps in the block, and the outputs are 223 to 376 ps off, which is the error that a model written with several corners loaded would carry.
 
-.. list-table:: Liberty views of the base against the block (run 18, make check-models on its base_eco, ps)
+.. list-table:: Liberty views of the base against the block (run 19, make check-models on its base_eco, ps)
    :header-rows: 1
 
    * - Corner
@@ -524,7 +524,7 @@ The per-figure listing of this run was not kept; on run 9's views (run 14) every
 
 Every output arc of the models is early, never late: write_timing_model reads the output driver's delay table at the net's total capacitance, where the block's own timing reduces the extracted wire to the pin to an effective load. The largest differences are on the outputs with the longest wires to their pins; in_ready's output buffer drives about 9 fF of wire to its pin, with 10.7 ps of wire delay at FF. A chip that times the block by its models should allow 3 ps on the block's outputs for setup. Hold at the chip is not affected, since the outputs' hold is guaranteed by the block's own checks (above).
 
-The clock tree paths of run 18's FF model are 217.2 ps (min) and 276.2 ps (max), rising, to the flops and memories; the model's clk pin carries them as min_clock_tree_path and max_clock_tree_path, and a chip balancing its tree against the block should read them at each corner from that corner's model.
+The clock tree paths of run 19's FF model are 217.2 ps (min) and 276.4 ps (max), rising, to the flops and memories; the model's clk pin carries them as min_clock_tree_path and max_clock_tree_path, and a chip balancing its tree against the block should read them at each corner from that corner's model.
 
 This check replaces the comparison of two figures (clk to out_valid and in_valid setup) made on run 6's views, which was not repeated on later views.
 
@@ -537,9 +537,9 @@ Open points
    * - Item
      - State
    * - database
-     - The views of the base are written from run 18's base_eco, the database of the third netlist freeze, which carries the decoder's batch-end repair (Taveta-DMB runs, run 18). Its outline and the edges of its ports are those of earlier runs, but its pins moved along their edges (Ports and pins). Its sign-off run ended SIGNOFF FAIL on one check: 20 of 14,318 clock pins reach 77.1 ps of slew at TT against 60 (lane 2's fetch unit and pyramid bank 0's memory). Every other check passed. The views carry its timing as it is.
+     - The views of the base are written from run 19's base_eco, the database of the fourth netlist freeze: run 18's base, which carries the decoder's batch-end repair, with a third ECO round that gave the clock pins left far from their leaf buffers buffers of their own (Taveta-DMB runs, runs 18 and 19). Its outline and the edges of its ports are those of earlier runs, but its pins moved along their edges in run 18 (Ports and pins). Its sign-off run ended SIGNOFF PASS.
    * - Liberty check
-     - ``make check-models`` passes on the base's views at SS, TT and FF (run 18). The output arcs of the models are up to 2.5 ps earlier than the block; allow 3 ps on the outputs for setup at the chip.
+     - ``make check-models`` passes on the base's views at SS, TT and FF (run 19). The output arcs of the models are up to 2.5 ps earlier than the block; allow 3 ps on the outputs for setup at the chip.
    * - supply pins in the Liberty views
      - write_timing_model lists VDD and VSS as plain input pins of no capacitance, where the LEF has them as supply pins.
    * - clock-to-output arcs
@@ -549,6 +549,6 @@ Open points
    * - constraints
      - Both SDC views source the sign-off helper that provides at_mean_arrival, so a chip flow that reads them needs that helper or the budgets written against its own clock.
    * - late changes
-     - The early emit and arbitration aging revisions get their own views from ``make handoff VARIANT=eco1`` and ``VARIANT=eco2`` on their databases. views/eco1 and views/eco2 still hold release 1.0's views of run 12 (eco1's fourth and eco2's second timing round), built on run 9's freeze with the decoder before the batch-end repair and with run 9's pins, so they match neither the base's views nor its behaviour behind a batch end. Both revisions must be built again on run 18's freeze (``make eco1``, ``make eco2``) before a chip takes them.
+     - The early emit and arbitration aging revisions get their own views from ``make handoff VARIANT=eco1`` and ``VARIANT=eco2`` on their databases. views/eco1 and views/eco2 still hold release 1.0's views of run 12 (eco1's fourth and eco2's second timing round), built on run 9's freeze with the decoder before the batch-end repair and with run 9's pins, so they match neither the base's views nor its behaviour behind a batch end. Both revisions must be built again on run 19's freeze (``make eco1``, ``make eco2``) before a chip takes them.
    * - release
      - Release 1.0 (Taveta-DMB runs, run 15) is the base and both revisions as rebuilt from a clean checkout in runs 13 to 15, each ending SIGNOFF PASS under ``signoff run --release``. Its decoder lets a packet behind a batch end act before the batch end's marker has been sent (cp_status bit 2, load_wait, the counters and loads), and it misses the hold-buffer bar of the closure (5,701 hold buffers against 4,000). A chip that takes release 1.0 must not rely on the done pulse as a fence for the packets behind a batch end.

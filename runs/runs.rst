@@ -237,3 +237,14 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 84,981 placed cells (sign-off placement, second round)
      - 12,173 um2 of standard cells (second round)
      - r16_batch_end_repair
+   * - 19
+     - 90745a1 (decoder batch-end repair)
+     - a third ECO round on run 18's second-round database that gives clock pins left far from their leaf a buffer of their own (6 added, 2 moved), hand-off views, sign-off
+     - +35.8 (sign-off, SS)
+     - 0
+     - +10.4 and +4.9 (sign-off, SS and FF), 2,901 hold cells
+     - 0
+     - SIGNOFF PASS; clock slew 49.4 ps at TT (77.1 before); the fourth netlist freeze
+     - 85,000 placed cells (own check-final)
+     - 12,176 um2 of standard cells (sign-off)
+     - r17_clock_slew

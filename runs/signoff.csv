@@ -5,19 +5,19 @@ taveta_dmb,bench_node_rate_min_lane_milli,950
 taveta_dmb,bench_records_per_beat_milli,2807
 taveta_dmb,bench_steady_end_ns,3851
 taveta_dmb,bench_steady_start_ns,1162
-taveta_dmb,cell_area_um2,12172.9
+taveta_dmb,cell_area_um2,12175.6
 taveta_dmb,core_area_um2,49970.3
 taveta_dmb,die_area_um2,51160.1
 taveta_dmb,excepted_endpoints,4
 taveta_dmb,exceptions,8
-taveta_dmb,hold_slack_ns,0.005001
+taveta_dmb,hold_slack_ns,0.004912
 taveta_dmb,max_delays_ns,1.06667
 taveta_dmb,period_ns,1.06667
-taveta_dmb,power_mw,138.664
-taveta_dmb,setup_slack_ns,0.032572
+taveta_dmb,power_mw,138.696
+taveta_dmb,setup_slack_ns,0.035838
 taveta_dmb,synth_cells,74086
 taveta_dmb,timed_endpoints,61266
-taveta_dmb,wire_length_um,784948
+taveta_dmb,wire_length_um,785008
 taveta_dmb-eco1,bench_cycles,10702
 taveta_dmb-eco1,bench_node_rate_milli,966
 taveta_dmb-eco1,bench_node_rate_min_lane_milli,950

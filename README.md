@@ -6,26 +6,26 @@ Taveta-DMB is the displacement micro-map binner of a mobile GPU's tiler. It take
 
 The picture is the stock final database of run 7b, from the flow's final report ([runs/r05_closure.rst](runs/r05_closure.rst), which also has the congestion map).
 
-**Status: the base is rebuilt with the decoder's batch-end repair but not signed off: its sign-off run fails the clock slew limit on 20 clock pins and passes every other check. The late changes are not yet rebuilt on it.** The repair (commits 6002ac0 and 90745a1) holds every packet behind a batch end until the batch end's marker has left the output port, holds the batch end until its records have left, and keeps load_wait low for a load behind it (Taveta-DMB interface, Order and concurrency). Run 18 rebuilt the base from a fresh clone with it ([Run 18: the decoder's batch-end repair, and the base rebuilt with it](runs/r16_batch_end_repair.rst)). Release 1.0 (tag v1.0), and the databases and views of taveta_dmb-eco1 and taveta_dmb-eco2 under views/eco1 and views/eco2, are older: in them a packet behind a batch end can act before the marker has been sent, and their pins are run 9's.
+**Status: the base, rebuilt with the decoder's batch-end repair, ends SIGNOFF PASS (run 19). The late changes are not yet rebuilt on it.** The repair (commits 6002ac0 and 90745a1) holds every packet behind a batch end until the batch end's marker has left the output port, holds the batch end until its records have left, and keeps load_wait low for a load behind it (Taveta-DMB interface, Order and concurrency). Run 18 rebuilt the base from a fresh clone with it ([Run 18: the decoder's batch-end repair, and the base rebuilt with it](runs/r16_batch_end_repair.rst)); its database missed the clock slew limit on 20 clock pins, and run 19 mended them with a third ECO round that gives such pins a clock buffer of their own ([Run 19: clock buffers for far clock pins, and the base signed off](runs/r17_clock_slew.rst)). Release 1.0 (tag v1.0), and the databases and views of taveta_dmb-eco1 and taveta_dmb-eco2 under views/eco1 and views/eco2, are older: in them a packet behind a batch end can act before the marker has been sent, and their pins are run 9's.
 
 | Level | Final database | Rebuilt from a clean checkout by | Time and peak memory | signoff run | Run and commit |
 |---|---|---|---|---|---|
-| base | base_eco after two ECO rounds, the netlist of record (run 18) | `make signoff`; run 18 ran its final target in one piece, and the rest of the recipe by `make -o final signoff` after committing the views (see Open) | 3 h 8 min to base_eco, 33 min for hand-off and sign-off; 43.8 GB used on the machine at most | SIGNOFF FAIL: clocks (slew at TT 77.1 ps on 20 of 14,318 clock pins, limit 60); 27 checks pass | [run 18](runs/r16_batch_end_repair.rst), sign-off at 7851a22 |
+| base | base_eco after three ECO rounds, the fourth netlist freeze (run 19) | `make signoff`; not run in one piece at the current commit: run 18 ran the stock flow and the first two rounds from a fresh clone at 90745a1, run 19 the third round at cf5ba07 in that clone, and the rest of the recipe by `make -o final signoff` after committing the views (see Open) | 3 h 8 min to the second round, 25 min for the third, 31 min for hand-off and sign-off; 43.8 GB used on the machine at most (run 18), 42.2 GB in the third round's process | SIGNOFF PASS, 28 checks | [run 19](runs/r17_clock_slew.rst), sign-off at cc6911b |
 | taveta_dmb-eco1 | eco1_r4, on run 9's freeze, decoder before the repair | `make eco1`, then `make handoff VARIANT=eco1 FINAL_VARIANT=eco1` | 3 h 45 min, 47.4 GB | SIGNOFF PASS with --release, 30 checks (release 1.0); not run since | [run 15](runs/r13_release_eco1.rst) at 0818a8a |
 | taveta_dmb-eco2 | eco2_r2, on run 9's freeze, decoder before the repair | `make eco2`, then `make handoff VARIANT=eco2 FINAL_VARIANT=eco2` | 3 h 18 min, 45.7 GB | SIGNOFF PASS with --release, 30 checks (release 1.0); not run since | [run 14](runs/r12_release_eco2.rst) at 216e8e4 |
 
 Open:
 
-- Clock slew on the base: 20 flop and memory clock pins reach 77.1 ps at TT against 60, because the tree builder left three leaf buffers of lane 2's fetch unit 40 to 85 um from their flops and a memory's delay stage 27 um from its pin. An ECO step that moves such buffers to their far sinks (ECO_CLOCK_SLEW in flow/eco_repair.tcl, off by default) was tried as a third round: it cleared those pins, left another sink of a moved buffer at 81.2 ps and raised clock skew at FF to 68.8 ps against 65, so it is not in `make final`. The fix belongs at the tree stage or in a step that keeps the far flops' clock arrival.
-- Both late changes must be rebuilt on a signed-off base that carries the decoder repair (eco1 carries its own copy of the decoder, repaired in eco/eco1; eco2 uses the base's): `make revisions`, about nine hours, or `make eco1` and `make eco2` one at a time. Until then their databases, views and figures are release 1.0's on run 9's freeze, with the decoder before the repair and the hold-buffer bar missed (5,701 against 4,000, listed in signoff/pending under each revision). Their function checks (`signoff run --only lock,design,bench,mutants,coverage` and their own benches) pass on the repaired RTL.
-- `make signoff` has not run in one piece. Its sign-off run reads the committed views, so on a database that differs from the last recorded one it fails `rebuilt` until the new views are committed; run 18 therefore stopped the make when its final target was done, committed the views and the checksum, and ran the rest of the recipe with `make -o final signoff`.
+- Both late changes must be rebuilt on run 19's freeze, the signed-off base that carries the decoder repair (eco1 carries its own copy of the decoder, repaired in eco/eco1; eco2 uses the base's): `make revisions`, about nine hours, or `make eco1` and `make eco2` one at a time. Until then their databases, views and figures are release 1.0's on run 9's freeze, with the decoder before the repair and the hold-buffer bar missed (5,701 against 4,000, listed in signoff/pending under each revision). Their function checks (`signoff run --only lock,design,bench,mutants,coverage` and their own benches) pass on the repaired RTL.
+- `make signoff` has not run in one piece, and `make final` at the current commit (three rounds) has not run in one piece either: run 19's database is run 18's second round, built by a make of 90745a1 whose stock flow and first two rounds are those of the current commit, with the third round run on it at cf5ba07. Its sign-off run reads the committed views, so on a database that differs from the last recorded one it fails `rebuilt` until the new views are committed; runs 18 and 19 therefore committed the views and the checksum and ran the rest of the recipe with `make -o final signoff`.
+- The base's hold slack at FF is +4.9 ps. The block has not been timed flat inside a chip, where hold inside a block can read a few ps worse than in the block alone.
 - No bench run catches a batch end released before the output port has sent the batch's records, since only in_ready's timing shows it (Taveta-DMB verification, Not checked).
 - Every pin of the base moved along its edge in run 18 against run 16's views (Taveta-DMB integration, Ports and pins).
 - taveta_dmb-eco2 keeps 10.8 ps of setup at SS with all 300 cells of its budget spent (release 1.0).
 - The SRAM macros have only a typical Liberty view, so the figures that rest on them at SS and FF are estimates.
-- The Liberty views' output arcs are up to 2.5 ps earlier than the block (`make check-models`, run 18); allow 3 ps on the outputs for setup at the chip (Taveta-DMB integration, section Views).
+- The Liberty views' output arcs are up to 2.5 ps earlier than the block (`make check-models`, run 19); allow 3 ps on the outputs for setup at the chip (Taveta-DMB integration, section Views).
 
-How it got here, in short: run 9 ran the scripted ECO round on the routed stock final database, and its base_eco ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was frozen ([run 9](runs/r07_frozen_base.rst)). Runs 10 to 12 built the two late changes on it, with timing rounds after each patch, until both ended SIGNOFF PASS: taveta_dmb-eco1 with +41.2 ps at SS and 173 changed cells, taveta_dmb-eco2 with +10.8 ps and 300 ([run 10](runs/r08_revisions.rst), [run 11](runs/r09_timing_rounds.rst), [run 12](runs/r10_path_placement.rst)). Run 13 rebuilt the base in one `make signoff` from a fresh clone. Run 14 found that the revisions repeat only at the thread count that built them (14, now ECO_CORES's default) and with the patch engine under a fixed hash seed, fixed both, rebuilt eco2 and added `make check-models`. Run 15 rebuilt eco1. Run 16 merged the chains of hold buffers into delay cells in a first ECO round, repaired what its route moved in a second, and froze the base again with 3,873 hold cells. Run 17 repaired hold with the delay cells at the tree stage and in the ECO round. Run 18 rebuilt the base with the decoder's batch-end repair; its database misses the clock slew limit on 20 pins.
+How it got here, in short: run 9 ran the scripted ECO round on the routed stock final database, and its base_eco ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was frozen ([run 9](runs/r07_frozen_base.rst)). Runs 10 to 12 built the two late changes on it, with timing rounds after each patch, until both ended SIGNOFF PASS: taveta_dmb-eco1 with +41.2 ps at SS and 173 changed cells, taveta_dmb-eco2 with +10.8 ps and 300 ([run 10](runs/r08_revisions.rst), [run 11](runs/r09_timing_rounds.rst), [run 12](runs/r10_path_placement.rst)). Run 13 rebuilt the base in one `make signoff` from a fresh clone. Run 14 found that the revisions repeat only at the thread count that built them (14, now ECO_CORES's default) and with the patch engine under a fixed hash seed, fixed both, rebuilt eco2 and added `make check-models`. Run 15 rebuilt eco1. Run 16 merged the chains of hold buffers into delay cells in a first ECO round, repaired what its route moved in a second, and froze the base again with 3,873 hold cells. Run 17 repaired hold with the delay cells at the tree stage and in the ECO round. Run 18 rebuilt the base with the decoder's batch-end repair; its database missed the clock slew limit on 20 pins. Run 19 added a third ECO round that gives those pins clock buffers of their own, and the base ended SIGNOFF PASS.
 
 ## RTL freeze
 
@@ -33,34 +33,34 @@ The RTL was frozen at commit d12926e. From then on an RTL change needs a reason 
 
 ## Netlist freeze
 
-runs/frozen_netlist.sha256 holds the checksum of the netlist 6_final.v of the database that run 18 wrote: build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb, the routed stock final database of the base after two scripted ECO rounds (hold and slew repair with the library's delay cells, and the route of the changed nets alone). `make final` at the current commit rebuilds it from committed files, through `make synth`, `make floorplan`, `make place`, `make cts` and `make route` at their pinned thread counts (8 threads through global route and for the rounds' repairs, 14 for the detailed route and the rounds' routes), and `make check-freeze` compares a rebuilt netlist with the checksum (`make check-freeze-bad` shows it failing on a changed copy). This database is not signed off (clock slew, see Status), so it is the netlist of record for the next fix and not yet a freeze that the late changes may start from.
+runs/frozen_netlist.sha256 holds the checksum of the netlist 6_final.v of the database that run 19 wrote: build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb, the routed stock final database of the base after three scripted ECO rounds (hold and slew repair with the library's delay cells, in the third round also a clock buffer for the clock pins that the tree left far from their leaf, and the route of the changed nets alone). `make final` at the current commit rebuilds it from committed files, through `make synth`, `make floorplan`, `make place`, `make cts` and `make route` at their pinned thread counts (8 threads through global route and for the rounds' repairs, 14 for the detailed route and the rounds' routes), and `make check-freeze` compares a rebuilt netlist with the checksum (`make check-freeze-bad` shows it failing on a changed copy). This database ended SIGNOFF PASS (run 19) and is the freeze that the late changes start from.
 
-The first freeze, of release 1.0, was run 9's base_eco with one ECO round (flow of commit f8b47d4, rebuilt in run 13). The second was run 16's, with two rounds that merged chains of hold buffers into delay cells (flow of commit b515d93); its reason was the missed hold-buffer bar of the closure. The reason for the new netlist is the decoder's batch-end repair. The merge of hold chains (flow/hold_chains.tcl, ECO_HOLD_CHAINS=1) is not used by the current flow and stays in the tree as run 16 ran it at b515d93; the clock step of the ECO round (ECO_CLOCK_SLEW) stays in the tree as run 18 tried it at commit 6cb3a44. The late changes start from the frozen database (`make eco1`, `make eco2`), and the base changes only for a reason from a report, a review or a failing test.
+The first freeze, of release 1.0, was run 9's base_eco with one ECO round (flow of commit f8b47d4, rebuilt in run 13). The second was run 16's, with two rounds that merged chains of hold buffers into delay cells (flow of commit b515d93); its reason was the missed hold-buffer bar of the closure. The third, run 18's, was never signed off (clock slew). The reason for the third and fourth is the decoder's batch-end repair, and for the fourth also the clock slew limit that the third missed. The merge of hold chains (flow/hold_chains.tcl, ECO_HOLD_CHAINS=1) is not used by the current flow and stays in the tree as run 16 ran it at b515d93; the clock step of the ECO round that moved each leaf buffer to its far sinks, which run 18 tried, is at commit 6cb3a44 and was replaced by the split of the current flow. The late changes start from the frozen database (`make eco1`, `make eco2`), and the base changes only for a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| clock | 1066.67 ps (937.5 MHz) at SS 0.63 V 100 C | sign-off setup slack +32.6 ps (SS), +141.7 (TT), +197.5 (FF) | run 18 base_eco, sign-off at 7851a22 |
-| hold | met at SS, TT and FF | sign-off +10.6, +7.2 and +5.0 ps at SS, TT and FF | run 18 base_eco, sign-off at 7851a22 |
+| clock | 1066.67 ps (937.5 MHz) at SS 0.63 V 100 C | sign-off setup slack +35.8 ps (SS), +142.2 (TT), +197.4 (FF) | run 19 base_eco, sign-off at cc6911b |
+| hold | met at SS, TT and FF | sign-off +10.4, +7.05 and +4.9 ps at SS, TT and FF | run 19 base_eco, sign-off at cc6911b |
 | setup and hold uncertainty | 32 ps and 8 ps | in every SDC, held by the sign-off sdc check | constraints/ |
 | sustained node rate (bench_node_rate_milli) | at least 900 | 966 (lowest lane 950) | sign-off bench check, +test=workload, bench at 30c41b9 |
 | output records | four records (one output beat) per cycle | 1572 beats of four records in consecutive cycles while the lanes outrun the output; 2807 records per thousand beats in the workload | sign-off bench check, +test=packer_rate and +test=workload, bench at 30c41b9 |
-| west, east and sideband port budgets | 427, 533 and 587 ps | met in the sign-off slack check, port skew 16.6 ps at SS | run 18 base_eco, sign-off at 7851a22 |
+| west, east and sideband port budgets | 427, 533 and 587 ps | met in the sign-off slack check, port skew 16.7 ps at SS | run 19 base_eco, sign-off at cc6911b |
 | outline | 3:2, long edges west and east, 46% utilization, fixed at RTL freeze | core 182.52 x 273.78 um, die 184.68 x 277.02 um (51,160 um2), height over width 1.5000 | run 7b, sign-off placement and own check-final |
-| signal layers | M1 to M7, a third of M7 kept free | no signal above M7 (sign-off routing); 968 of 2,886 M7 tracks reserved (33.5%); 0 of 2,911 M7 signal shapes in the stripes, read from the routed wires | run 18 base_eco, own check-final |
-| cells | about 50,000 planned, 100,000 ceiling | 74,086 synthesized; 70,650 in the final database with buffers and ties aside (sign-off size), 84,981 placed cells with them | run 18 base_eco, sign-off size and placement |
-| hold buffers | below 4,000 (closure issue) | 2,888 hold cells (scan links 756, memory inputs 201, other 1,931), of which 2,678 are HB4xp67 delay cells; met. Run 16 had 3,873, run 9 5,701 and run 6 12,483 | run 18 base_eco, own hold-buffers |
-| SLVT share | at most 35% of cells | 4.2% of cells, 3.2% of their area | run 18 base_eco, own check-final |
-| clock skew | 100, 80 and 65 ps at SS, TT and FF over flops and memory pins (specification, Clocks, reset and test) | 73.1, 57.0 and 48.6 ps, mean insertion 446.3, 332.8 and 269.7 ps | run 18 base_eco, own clock-report |
-| clock slew | 60 ps | **missed**: 77.1 ps at TT, 20 of 14,318 clock pins over (lane 2's fetch unit and pyramid bank 0's memory) | run 18 base_eco, sign-off clocks |
-| slew | 320 ps | no pin over, worst 287.3 ps at SS | run 18 base_eco, sign-off electrical |
-| scan | 16 chains, none ending on a synchronizer | 16 chains of 885 or 886 flops, every chain shifts a random pattern | run 18 base_eco, own scan-shift |
-| control outputs after reset | none unknown (four-state) | none unknown in 64 cycles after a 4-edge reset, RTL and final netlist | run 18 base_eco, own xprop |
+| signal layers | M1 to M7, a third of M7 kept free | no signal above M7 (sign-off routing); 968 of 2,886 M7 tracks reserved (33.5%); 0 of 2,917 M7 signal shapes in the stripes, read from the routed wires | run 19 base_eco, own check-final |
+| cells | about 50,000 planned, 100,000 ceiling | 74,086 synthesized; 70,650 in the final database with buffers and ties aside (sign-off size), 85,000 placed cells with them | run 19 base_eco, sign-off size and own check-final |
+| hold buffers | below 4,000 (closure issue) | 2,901 hold cells (scan links 762, memory inputs 201, other 1,938), of which 2,691 are HB4xp67 delay cells; met. Run 16 had 3,873, run 9 5,701 and run 6 12,483 | run 19 base_eco, own hold-buffers |
+| SLVT share | at most 35% of cells | 4.2% of cells, 3.2% of their area | run 19 base_eco, own check-final |
+| clock skew | 100, 80 and 65 ps at SS, TT and FF over flops and memory pins (specification, Clocks, reset and test) | 73.2, 57.0 and 48.8 ps, mean insertion 446.4, 332.9 and 269.7 ps | run 19 base_eco, own clock-report |
+| clock slew | 60 ps | 49.4 ps at TT, no clock pin over (77.1 ps on 20 pins before the third ECO round, run 18) | run 19 base_eco, sign-off clocks |
+| slew | 320 ps | no pin over, worst 287.3 ps at SS | run 19 base_eco, sign-off electrical |
+| scan | 16 chains, none ending on a synchronizer | 16 chains of 885 or 886 flops, every chain shifts a random pattern | run 19 base_eco, own scan-shift |
+| control outputs after reset | none unknown (four-state) | none unknown in 64 cycles after a 4-edge reset, RTL and final netlist | run 19 base_eco, own xprop |
 | late-change paths | about 100 ps of setup slack at SS (closure issue) | 319.1 to 384.2 ps into the decision, 283.6 ps through the grants, 259.2 ps at the bank addresses | run 7b, own late-paths (not repeated since; run 18 placed the base anew) |
-| power | not bounded | 138.7 mW in the workload at TT | run 18 base_eco, sign-off power |
-| static IR drop | 3% per rail, 2 mW per macro | 2.53% (17.7 mV) | run 18 base_eco, sign-off ir |
-| DRC, LVS, antennas | clean | DRC, LVS and routing pass on the sampled windows and tiles; the kit has no antenna rules | run 18 base_eco, sign-off |
+| power | not bounded | 138.7 mW in the workload at TT | run 19 base_eco, sign-off power |
+| static IR drop | 3% per rail, 2 mW per macro | 2.53% (17.7 mV) | run 19 base_eco, sign-off ir |
+| DRC, LVS, antennas | clean | DRC, LVS and routing pass on the sampled windows and tiles; the kit has no antenna rules | run 19 base_eco, sign-off |
 
 Figures that rest on the SRAM macros are estimates, because the macros have only a typical Liberty view.
 
@@ -108,13 +108,13 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make cases` | regenerates tests/cases/ from tests/generate_cases.py |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, each from the saved database of the one before; `make -f flow/Makefile redo-global-route` and the other redo targets restart one step |
-| `make signoff` | the base from RTL to GDS with its two ECO rounds (make final), the freeze check, the base's hand-off views, then the full `signoff run` of the base with the model check and the own checks beside it, each into its own log under build/signoff-logs; about three and three quarter hours in run 18's parts (see Status); SIGNOFF_ARGS goes to `signoff run` (for example `-j 10 --record`). `make -o final signoff` runs the same without the final target, on the database that is there |
+| `make signoff` | the base from RTL to GDS with its three ECO rounds (make final), the freeze check, the base's hand-off views, then the full `signoff run` of the base with the model check and the own checks beside it, each into its own log under build/signoff-logs; about four and a quarter hours in runs 18 and 19's parts (see Status); SIGNOFF_ARGS goes to `signoff run` (for example `-j 10 --record`). `make -o final signoff` runs the same without the final target, on the database that is there |
 | `make revisions` | both late changes on the frozen database that make final or make signoff wrote (make eco1, make eco2), each with its hand-off views, its `signoff run`, its model check and its own checks (make revision-checks), one after the other, since each round needs most of the machine's memory: about nine hours (runs 14 and 15) |
 | `make release` | make signoff and make revisions with `signoff run --release`, about fourteen hours; release 1.0 was built from a clean checkout in three parts instead ([runs 13 to 15](runs/r13_release_eco1.rst)) |
 | `make own-checks` | the project's own checks on the final database and netlist: clock skew and insertion at SS, TT and FF (clock-report), SLVT share, M7 reserve, outline aspect and utilization (check-final), hold buffers by kind (hold-buffers), the four-state simulation (xprop) and the scan shift simulation (scan-shift); each writes its figure to signoff/pending while it misses. `FINAL_VARIANT=base` runs them on the stock final database |
 | `make hold-groups` | the hold buffers of the final database grouped by the unit that drives each chain and the unit and pin that it delays (flow/hold_groups.tcl), a report for the hold-buffer work and not a check |
 | `make own-checks-bad` | each own check on a bad input, passing only if the check fails |
-| `make -f flow/Makefile eco-repair` | an ECO round on the routed database of ECO_BASE_VARIANT (slew repair, hold repair with the library's delay cells by flow/hold_repair.tcl, with ECO_HOLD_CHAINS=1 the merge of hold chains into delay cells that run 16 used (flow/hold_chains.tcl), the route of the changed nets alone by flow/eco_route.tcl, fill, then the after-report by flow/eco_report.tcl in a session of its own), into ECO_VARIANT; with ECO_CLOCK_SLEW, first each clock buffer that drives a clock pin over that slew (ps, by the extraction) moves to the mean of those pins (tried in run 18, not used by make final); `make final` runs the round twice after the stock final stage, base to base_round1 and base_round1 to base_eco |
+| `make -f flow/Makefile eco-repair` | an ECO round on the routed database of ECO_BASE_VARIANT (slew repair, hold repair with the library's delay cells by flow/hold_repair.tcl, with ECO_HOLD_CHAINS=1 the merge of hold chains into delay cells that run 16 used (flow/hold_chains.tcl), the route of the changed nets alone by flow/eco_route.tcl, fill, then the after-report by flow/eco_report.tcl in a session of its own), into ECO_VARIANT; with ECO_CLOCK_SLEW, first the clock pins over that slew (ps, by the extraction), with their buffer's other sinks nearer to them than to the buffer, get a new buffer of the same cell beside them, or the buffer moves where they are all its sinks; `make final` runs the round three times after the stock final stage, base to base_round1, base_round1 to base_round2, and base_round2 to base_eco with ECO_CLOCK_SLEW=58 |
 | `make -f flow/Makefile repair-trial TRIAL_BASE_VARIANT=eco2_patch TRIAL_SETUP_MARGIN=15` | a repair trial on a routed database with its own SPEF: slew and setup repair, without a route and with nothing written, reporting the slack and the cells that the repairs would add and resize, and with ECO_PATCH_CHANGES their cost against the frozen database (flow/repair_trial.tcl) |
 | `make eco-route-test`, `make eco-route-test-bad` | the ECO route on the platform's asap7 gcd example (new buffers in four groups), and its check failing on a copy with one new buffer moved onto its neighbours |
 | `make late-paths` | setup slack at SS of the paths that the two late changes lengthen, on the final database with its SPEF |
