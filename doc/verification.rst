@@ -97,7 +97,7 @@ The testbench instantiates ``taveta_dmb dut`` with no parameter override. It dri
    * - tile records
      - each record belongs to a triangle of the batch now leaving, with records still owed, and matches the listed records where there are some. At the marker every triangle of the batch has sent all its records and its hash sum matches.
    * - responses and markers
-     - in packet order, alone in record 0 of their beat with null records 1 to 3, equal to the model under its mask
+     - in packet order, alone in record 0 of their beat with null records 1 to 3, equal to the model under its mask. A marker is never transferred at the edge right after another beat: its batch end is held at the decoder until every beat ahead of it has left the block (Taveta-DMB interface, Order and concurrency), and the marker then still passes the packer and the output port
    * - beats
      - no beat of four null records, no unknown bits, no record of kind 0 that is not all zero
    * - handshake
@@ -261,7 +261,7 @@ All twelve runs take about 3 s together. At three lanes with four-entry emit que
 
 On the RTL before the synchronized reset assertion and the store-port priority, every run fails at the power-up reset, because in_ready falls 267 ps after the edge. With the check of in_ready and out_valid held off, ``reset`` and ``reset_short`` fail at the second reset of their case, where cp_status changes in mid-cycle. With that check held off too, they fail there because out_valid falls before the beat on offer is taken. The strip stream fails when a copy sends its record 78 cycles after it was accepted. A copy of the RTL with a third synchronizer stage fails every run at the third edge of the power-up reset, where in_ready is still high.
 
-On the decoder before the batch-end repair (commit 4717beb), ``load_order`` and ``random +seed=1`` fail where load_wait rises for a load behind a batch end whose marker has not been sent, and with that check held off ``load_order`` fails on the batch fence: error set before the marker of the batch end ahead of the drop was sent. The repaired decoder with load_wait not gated by the marker hold fails the same two runs, and with the earlier marker hold (only while the marker sits in the decoder's control slot) ``load_order`` fails on the batch end whose marker waits with the output otherwise empty.
+On the decoder before the batch-end repair (commit 4717beb), ``load_order`` and ``random +seed=1`` fail where load_wait rises for a load behind a batch end whose marker has not been sent, and with that check held off ``load_order`` fails on the batch fence: error set before the marker of the batch end ahead of the drop was sent. The repaired decoder with load_wait not gated by the marker hold fails the same two runs, and with the earlier marker hold (only while the marker sits in the decoder's control slot) ``load_order`` fails on the batch end whose marker waits with the output otherwise empty. A copy of the repaired decoder that releases a batch end without waiting for the output port to empty passed every run until the marker rule of the responses and markers row was added (run 19); with it, ``ready_random``, ``load_order``, ``registers`` and both ``random`` runs fail on a marker sent at the edge right after another beat.
 
 The twelve runs also passed on copies of the RTL with ``LANES`` set to 4, 5 and 6, with the earlier two-entry emit queues and the earlier packer_rate case that held out_ready low at first. The workload figures there were as follows, and were not measured again after the queue change.
 
@@ -309,7 +309,6 @@ Not checked
 
 - Scan: test_mode, scan_en and the scan chains are held inactive in every run.
 - The order of tile records within a batch, which the specification leaves free.
-- A batch end released before the output port has sent the batch's records. Its marker still leaves after them and no packet behind it acts earlier, so only in_ready's timing shows it, and no run judges that: a copy of the repaired decoder without the output-port condition passes every run.
 - STATUS bits 0, 1 and 3 as read through the register, and bit 2 directly behind a drop, because their value depends on cycles inside the block. The pins are checked instead.
 - Which lane bins a triangle, bank arbitration, equal-word merging and the order in which the lanes are served at the staging banks, which the specification makes invisible in the records. They show only in the figures and in PASSES_n.
 - A fall of rst_n that the first synchronizer stage misses. rst_n never falls within 2 ps of an edge and the simulation has no metastability, so the first stage always takes the fall at the next edge.

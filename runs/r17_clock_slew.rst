@@ -101,6 +101,23 @@ The layout of base_eco, from ``make -f flow/Makefile layout-image``:
 .. image:: images/run19_final.png
    :alt: placement and routing of run 19's base_eco
 
+The bench's marker rule
+-----------------------
+
+Run 18 listed that no run caught a batch end released before the output port had sent the beats ahead of it. Such a release leaves the order of the beats as it is, but the marker can then wait in the output port right behind the batch's last record and leave at the next edge; a batch end held at the decoder until those beats have left has its marker still to pass the packer and the output port. The bench now fails a marker transferred at the edge right after another beat (commit after cc6911b, tb/tb_taveta_dmb.sv), with ``signoff run --only lock,design,bench`` and an --out of its own for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decoder
+     - Result
+   * - repaired (current RTL)
+     - 16 of 16 bench items pass
+   * - repaired, batch end released without the output-port condition (a copy of the tree)
+     - ready_random, load_order, registers, random +seed=1 and random +seed=2 fail: marker sent at the edge right after another beat
+
+``signoff run --only lock,design,bench,mutants,coverage`` then passed on the base, taveta_dmb-eco1 and taveta_dmb-eco2 with the new bench (mutants 27 of 30 on each; in control logic 20 of 20 on the base and eco1 and 17 of 20 on eco2; lines 100% on each, branches 258 of 260, 260 of 260 and 276 of 279), and so did ``make eco1-bench eco1-directed`` and ``make eco2-bench eco2-directed``. The sign-off run of the base above used the bench before this rule.
+
 What this run does not show
 ---------------------------
 

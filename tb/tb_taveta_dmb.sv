@@ -186,6 +186,10 @@ module tb_taveta_dmb;
   int     markers_sent;
   int     drop_fence;
   int     load_fences[$];
+  // A batch end is held at the decoder until every beat ahead of it has left
+  // the block, and its marker then passes the packer and the output port, so
+  // the marker is never transferred at the edge right after another beat.
+  bit     beat_at_last_edge;
 
   // lanes and pass samples
   int     lanes;
@@ -824,6 +828,7 @@ module tb_taveta_dmb;
         if (cp_status != 4'd0) fail($sformatf("cp_status %b before the third edge after reset", cp_status));
         previous_hold = 0;
         marker_history = '0;
+        beat_at_last_edge = 0;
         return;
       end
     end
@@ -870,6 +875,10 @@ module tb_taveta_dmb;
     end
     check_sideband();
     marker_history = {marker_history[2:0], marker_taken};
+    if (marker_taken && beat_at_last_edge) begin
+      fail("marker sent at the edge right after another beat: its batch end left the decoder before the beats ahead of it had left the block");
+    end
+    beat_at_last_edge = out_transfer;
     if (marker_taken) markers_sent++;
 
     previous_hold = out_valid && !out_ready;
@@ -917,6 +926,7 @@ module tb_taveta_dmb;
     load_wait_expected = 0;
     load_wait_seen = 0;
     marker_history = '0;
+    beat_at_last_edge = 0;
     busy_run = 0;
     wait_cycles = 0;
     latency_bound = 0;
@@ -1157,6 +1167,7 @@ module tb_taveta_dmb;
     load_wait_expected = 0;
     done_delay = 0;
     marker_history = '0;
+    beat_at_last_edge = 0;
     lanes = 0;
     start_armed = 0;
     end_armed = 0;
