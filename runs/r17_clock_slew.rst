@@ -104,7 +104,7 @@ The layout of base_eco, from ``make -f flow/Makefile layout-image``:
 The bench's marker rule
 -----------------------
 
-Run 18 listed that no run caught a batch end released before the output port had sent the beats ahead of it. Such a release leaves the order of the beats as it is, but the marker can then wait in the output port right behind the batch's last record and leave at the next edge; a batch end held at the decoder until those beats have left has its marker still to pass the packer and the output port. The bench now fails a marker transferred at the edge right after another beat (commit after cc6911b, tb/tb_taveta_dmb.sv), with ``signoff run --only lock,design,bench`` and an --out of its own for each:
+Run 18 listed that no run caught a batch end released before the output port had sent the beats ahead of it. Such a release leaves the order of the beats as it is, but the marker can then wait in the output port right behind the batch's last record and leave at the next edge; a batch end held at the decoder until those beats have left has its marker still to pass the packer and the output port. The bench now fails a marker transferred at the edge right after another beat (commit dfdf7ff, tb/tb_taveta_dmb.sv), with ``signoff run --only lock,design,bench`` and an --out of its own for each:
 
 .. list-table::
    :header-rows: 1
