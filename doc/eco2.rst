@@ -312,3 +312,5 @@ Run 10 routed the revision to the end with the same 229 cells (Taveta-DMB runs, 
 Run 11 added timing rounds to make eco2 (Taveta-DMB runs, run 11). Repair trials on the routed patch at setup margins of 0 to 25 ps changed 67 to 98 cells against the frozen database, where the patch left 71, so the round repairs setup to 15 ps (71 cells, as its trial did) and hold to 0 ps. It cleared the slew violations and came out of its route at -35.2 ps at SS (+219.4 ps at FF, hold +8.8 and +1.5 ps), with 300 cells changed (238 added, 30 removed, 32 resized, 9 of them moved by legalization). A second round with the same repair would need 11 more cells and stopped before its route, as it must.
 
 Run 12 made the second round a sizing round (Taveta-DMB runs, run 12). The worst path at SS runs through new cells of low drive and the slower threshold, such as two AND5x1 gates of the patch that take 116 ps together, whose size the first round had judged enough by its placement estimate. The second round holds every cell that the patch and the first round had not changed, resizes only the others, which costs nothing more against the budget, and reads the extraction again after each pass. It resized 29 cells (40 resizes, 19 to a larger size and 21 to the faster threshold), and 13 of them were moved by legalization beside their locked neighbours. Its final report reads +10.8 ps at SS and +219.4 ps at FF, with hold at +8.9 and +1.3 ps, and the revision still changes 300 cells. The aging structure is therefore unchanged, and its depth of about 24 stages leaves the revision with little margin at SS.
+
+Run 19 applied the patch to the fourth netlist freeze, the base with the decoder's batch-end repair (Taveta-DMB runs, run 19). The patch engine matched the new base netlist differently: 167 gates and 56 flops added, 56 cells removed, 81 gates on spares, 281 of the 300 cells counted before any timing round. Setup at SS is -742.3 ps into refusal_count[4], through 24 cells whose spares lie 12 to 41 um apart, and the 19 cells left cannot close it, so the first round was stopped. This revision is not yet built on the current freeze; a patch with fewer changed cells and shorter hops, or the structure with fewer levels named above, comes first.

@@ -549,6 +549,6 @@ Open points
    * - constraints
      - Both SDC views source the sign-off helper that provides at_mean_arrival, so a chip flow that reads them needs that helper or the budgets written against its own clock.
    * - late changes
-     - The early emit and arbitration aging revisions get their own views from ``make handoff VARIANT=eco1`` and ``VARIANT=eco2`` on their databases. views/eco1 and views/eco2 still hold release 1.0's views of run 12 (eco1's fourth and eco2's second timing round), built on run 9's freeze with the decoder before the batch-end repair and with run 9's pins, so they match neither the base's views nor its behaviour behind a batch end. Both revisions must be built again on run 19's freeze (``make eco1``, ``make eco2``) before a chip takes them.
+     - The early emit and arbitration aging revisions get their own views from ``make handoff VARIANT=eco1`` and ``VARIANT=eco2`` on their databases. views/eco1 and views/eco2 still hold release 1.0's views of run 12 (eco1's fourth and eco2's second timing round), built on run 9's freeze with the decoder before the batch-end repair and with run 9's pins, so they match neither the base's views nor its behaviour behind a batch end. Both revisions must be built again on run 19's freeze (``make eco1``, ``make eco2``) before a chip takes them; run 19 started both and finished neither (Taveta-DMB runs, run 19).
    * - release
      - Release 1.0 (Taveta-DMB runs, run 15) is the base and both revisions as rebuilt from a clean checkout in runs 13 to 15, each ending SIGNOFF PASS under ``signoff run --release``. Its decoder lets a packet behind a batch end act before the batch end's marker has been sent (cp_status bit 2, load_wait, the counters and loads), and it misses the hold-buffer bar of the closure (5,701 hold buffers against 4,000). A chip that takes release 1.0 must not rely on the done pulse as a fence for the packets behind a batch end.

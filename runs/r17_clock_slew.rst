@@ -118,6 +118,49 @@ Run 18 listed that no run caught a batch end released before the output port had
 
 ``signoff run --only lock,design,bench,mutants,coverage`` then passed on the base, taveta_dmb-eco1 and taveta_dmb-eco2 with the new bench (mutants 27 of 30 on each; in control logic 20 of 20 on the base and eco1 and 17 of 20 on eco2; lines 100% on each, branches 258 of 260, 260 of 260 and 276 of 279), and so did ``make eco1-bench eco1-directed`` and ``make eco2-bench eco2-directed``. The sign-off run of the base above used the bench before this rule.
 
+The late changes on the new freeze (started, not finished)
+------------------------------------------------------------
+
+After the sign-off, ``make eco2`` and then ``make eco1`` started in the same clone at commit cc6911b, on the new frozen database (ECO_CORES 14). Neither ran to its end in this session.
+
+taveta_dmb-eco2 (00:22:41 to 01:46:02 UTC, stopped by hand in its first timing round):
+
+.. code-block:: text
+
+   eco_diff: spares: 81 gates take a spare, at most 19.6 um from their place
+   eco_diff: patch: 167 gates and 56 flops added (0 gated, 56 free), 56 removed, 372 reconnected, 137 cut points
+   eco: against the base added 225 removed 56 resized 0 moved 0 total 281, budget 300
+   final slow: worst setup slack -742.3 ps, setup TNS -10760.8 ps, worst hold slack 8.2 ps
+   final fast: worst setup slack 137.9 ps, setup TNS 0.0 ps, worst hold slack 1.6 ps
+   eco: eco2_patch changed 281 cells, 19 left for eco2_r1
+
+The patch with its slew and hold repair and the route of its changed nets took 1 h 1 min at 45.1 GB, and its final report 9.6 min. On run 9's freeze the same patch engine gave 229 cells and -397.2 ps (Taveta-DMB runs, run 10). The worst path (``make path-detail`` on eco2_patch) runs from lane 0's request_word through 24 cells into refusal_count[4]: the aging gates of the patch and eight reused spare gates, with hops of 12 to 41 um between them, then the base's priority chain, then back through the patch's gates and a spare 38 um away. The first timing round had 19 cells of the budget left against 50 endpoints short of setup and was stopped, since its repair could not close -742 ps within them; it would have stopped on the budget before its route. The revision needs a patch with fewer changed cells and shorter hops on this freeze, or the structure with fewer levels that the arbitration aging page already names, before ``make eco2`` can end.
+
+taveta_dmb-eco1 (from 01:46:04 UTC):
+
+.. code-block:: text
+
+   eco_diff: spares: 45 gates take a spare, at most 20.0 um from their place
+   eco_diff: patch: 49 gates and 4 flops added (0 gated, 4 free), 22 removed, 297 reconnected, 80 cut points
+   eco: against the base added 68 removed 22 resized 0 moved 0 total 90, budget 300
+   final slow: worst setup slack -231.7 ps, setup TNS -5883.3 ps, worst hold slack 9.6 ps
+   final fast: worst setup slack 201.8 ps, setup TNS 0.0 ps, worst hold slack 4.8 ps
+   eco: eco1_patch changed 90 cells, 210 left for eco1_r1
+
+The worst endpoint of the patch is lane 2's credit[8]. On run 9's freeze the patch gave 73 cells and -575.1 ps (run 10), and four timing rounds took it to +41.2 ps with 173 cells (run 12).
+
+The first timing round (setup margin 25 ps) added 14 slew buffers and 8 setup buffers and resized 33 cells; its repair read +25.8 ps at SS, and after its route:
+
+.. code-block:: text
+
+   eco route: 150 changed nets, 0 unrouted, 0 open pins
+   eco route: all checks passed
+   FAIL final slack: final slow: worst setup slack -17.2 ps, setup TNS -101.6 ps, worst hold slack 8.7 ps
+   PASS final slack: final fast: worst setup slack 201.2 ps, setup TNS 0.0 ps, worst hold slack 4.3 ps
+   eco: eco1_r1 changed 122 cells, 178 left for eco1_r2
+
+This is the course of run 11 on run 9's freeze (-23.6 ps after the first round). The make went on to its second round, which was stopped at the end of the session before its result.
+
 What this run does not show
 ---------------------------
 
