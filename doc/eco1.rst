@@ -123,7 +123,7 @@ Run 11 added timing rounds to make eco1 (Taveta-DMB runs, run 11): each reads th
 
 Run 12 added a fourth round that moves cells instead of resizing them (Taveta-DMB runs, run 12). It takes the six worst paths at SS by the extraction and moves each combinational cell on them that an earlier step had already changed, so that the move costs nothing against the budget, to the median of its connections, with its two neighbours on the path counted twice. It moved 11 cells. Among them, the patch's OA221 (eco1_c159) went from y = 101 um to 47 um beside the compare that feeds it, and a resized base inverter (_115881_) went from y = 63 um to 122 um beside the buffer that drives it. The round repairs no setup, because the repair would time the moved cells' nets by their old wires, and it adds no cell. Its final report reads +41.2 ps at SS and +223.6 ps at FF, with hold at +9.0 and +3.5 ps. The revision still changes 173 cells (16 of them moved), and make eco1 now stops after this round.
 
-Run 19 applied the patch to the fourth netlist freeze, the base with the decoder's batch-end repair and eco1's repaired copy of the decoder (Taveta-DMB runs, run 19): 49 gates and 4 flops added, 22 removed, 90 cells counted, setup -231.7 ps at SS (lane 2's credit[8]). The first timing round came out of its route at -17.2 ps with 122 cells. The second round was stopped at the end of the session, so the revision is not yet built on the current freeze.
+Run 19 applied the patch to the fourth netlist freeze, the base with the decoder's batch-end repair and eco1's repaired copy of the decoder (Taveta-DMB runs, run 19): 49 gates and 4 flops added, 22 removed, 90 cells counted, setup -231.7 ps at SS (lane 2's credit[8]). The first timing round came out of its route at -17.2 ps with 122 cells. The second round stopped in its setup repair with RSZ-0074 (a net whose global route the repair's estimate could not rebuild), so make eco1 ended at the first round and the revision is not yet built on the current freeze.
 
 The revision and the base were synthesized with the flow's settings and timed with OpenSTA at SS 0.63 V 100 C with the func mode constraints, ideal clocks and no wire load. The memories have a typical Liberty view only, so the figures are estimates.
 

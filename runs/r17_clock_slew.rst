@@ -121,7 +121,7 @@ Run 18 listed that no run caught a batch end released before the output port had
 The late changes on the new freeze (started, not finished)
 ------------------------------------------------------------
 
-After the sign-off, ``make eco2`` and then ``make eco1`` started in the same clone at commit cc6911b, on the new frozen database (ECO_CORES 14). Neither ran to its end in this session.
+After the sign-off, ``make eco2`` and then ``make eco1`` started in the same clone at commit cc6911b, on the new frozen database (ECO_CORES 14). Neither revision reached a database that meets timing.
 
 taveta_dmb-eco2 (00:22:41 to 01:46:02 UTC, stopped by hand in its first timing round):
 
@@ -159,7 +159,14 @@ The first timing round (setup margin 25 ps) added 14 slew buffers and 8 setup bu
    PASS final slack: final fast: worst setup slack 201.2 ps, setup TNS 0.0 ps, worst hold slack 4.3 ps
    eco: eco1_r1 changed 122 cells, 178 left for eco1_r2
 
-This is the course of run 11 on run 9's freeze (-23.6 ps after the first round). The make went on to its second round, which was stopped at the end of the session before its result.
+This is the course of run 11 on run 9's freeze (-23.6 ps after the first round). The second round (setup margin 50 ps) stopped in its setup repair, after 43 passes, on an error of the repair's own routing estimate:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_110911_/Y' and net '_054747_' at grid (173565, 208335): found route to 1 pins, expected 2
+   eco: round 2 of eco1 failed, the revision stays at eco1_r1
+
+so ``make eco1`` ended at eco1_r1 with exit status 2 after 1 h 33 min (01:46:04 to 03:19:06 UTC, 45.6 GB peak resident memory). On run 9's freeze the same round ran without this error (run 11); the third round's settings (reading the extraction again after each pass, no pin swaps) are the next thing to try for it.
 
 What this run does not show
 ---------------------------

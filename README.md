@@ -16,7 +16,7 @@ The picture is the stock final database of run 7b, from the flow's final report 
 
 Open:
 
-- Both late changes must be rebuilt on run 19's freeze, the signed-off base that carries the decoder repair (eco1 carries its own copy of the decoder, repaired in eco/eco1; eco2 uses the base's): `make revisions`, about nine hours, or `make eco1` and `make eco2` one at a time. Until then their databases, views and figures are release 1.0's on run 9's freeze, with the decoder before the repair and the hold-buffer bar missed (5,701 against 4,000, listed in signoff/pending under each revision). Their function checks (`signoff run --only lock,design,bench,mutants,coverage` and their own benches) pass on the repaired RTL. Run 19 started both on the new freeze and finished neither: eco2's patch costs 281 of its 300 cells with -742.3 ps of setup at SS (request_word to refusal_count through 24 cells, spares up to 41 um apart), which the 19 cells left cannot close, so it needs a smaller patch on this freeze or the aging structure with fewer levels; eco1's patch costs 90 cells with -231.7 ps, and its first timing round reached -17.2 ps with 122 cells ([run 19](runs/r17_clock_slew.rst)).
+- Both late changes must be rebuilt on run 19's freeze, the signed-off base that carries the decoder repair (eco1 carries its own copy of the decoder, repaired in eco/eco1; eco2 uses the base's): `make revisions`, about nine hours, or `make eco1` and `make eco2` one at a time. Until then their databases, views and figures are release 1.0's on run 9's freeze, with the decoder before the repair and the hold-buffer bar missed (5,701 against 4,000, listed in signoff/pending under each revision). Their function checks (`signoff run --only lock,design,bench,mutants,coverage` and their own benches) pass on the repaired RTL. Run 19 started both on the new freeze and finished neither: eco2's patch costs 281 of its 300 cells with -742.3 ps of setup at SS (request_word to refusal_count through 24 cells, spares up to 41 um apart), which the 19 cells left cannot close, so it needs a smaller patch on this freeze or the aging structure with fewer levels; eco1's patch costs 90 cells with -231.7 ps, its first timing round reached -17.2 ps with 122 cells, and its second stopped in setup repair on RSZ-0074 ([run 19](runs/r17_clock_slew.rst)).
 - `make signoff` has not run in one piece, and `make final` at the current commit (three rounds) has not run in one piece either: run 19's database is run 18's second round, built by a make of 90745a1 whose stock flow and first two rounds are those of the current commit, with the third round run on it at cf5ba07. Its sign-off run reads the committed views, so on a database that differs from the last recorded one it fails `rebuilt` until the new views are committed; runs 18 and 19 therefore committed the views and the checksum and ran the rest of the recipe with `make -o final signoff`.
 - The base's hold slack at FF is +4.9 ps. The block has not been timed flat inside a chip, where hold inside a block can read a few ps worse than in the block alone.
 - Every pin of the base moved along its edge in run 18 against run 16's views (Taveta-DMB integration, Ports and pins).
