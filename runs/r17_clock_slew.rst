@@ -159,7 +159,7 @@ The first timing round (setup margin 25 ps) added 14 slew buffers and 8 setup bu
    PASS final slack: final fast: worst setup slack 201.2 ps, setup TNS 0.0 ps, worst hold slack 4.3 ps
    eco: eco1_r1 changed 122 cells, 178 left for eco1_r2
 
-This is the course of run 11 on run 9's freeze (-23.6 ps after the first round). The second round (setup margin 50 ps) stopped in its setup repair, after 43 passes, on an error of the repair's own routing estimate:
+This is the course of run 11 on run 9's freeze (-23.6 ps after the first round). The second round (setup margin 50 ps) stopped in its setup repair, after 43 iterations, on an error of the repair's own routing estimate:
 
 .. code-block:: text
 
