@@ -29,7 +29,7 @@ The plan was reviewed against the requirements before the RTL was written. Each 
      - ``test=load_order`` (stores empty and full)
    * - With in_ready a synchronously reset flop, a transfer can complete at the first edge of reset and the beat is lost when the input flops reset at the same edge.
      - serious
-     - in_ready and out_valid are gated by the synchronized reset, which asserts asynchronously with rst_n. The interface gives a minimum reset length of 4 clock edges.
+     - in_ready and out_valid are gated by the synchronized reset, which samples rst_n on clk for assertion and release (Taveta-DMB interface, Reset). The interface gives a minimum reset length of 4 clock edges.
      - ``test=reset``
    * - Nothing reads the box width and height in the base design, so synthesis removes them, and the early-emit change would rebuild two subtractors and compares per lane, 350 to 420 cells at four lanes, over the 300-cell limit.
      - serious
