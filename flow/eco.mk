@@ -64,6 +64,13 @@ ECO_SETUP_MARGIN ?= $(or $(ECO_SETUP_MARGIN_$(ECO_ROUND_TO)),$(ECO_SETUP_MARGIN_
 ECO_SETUP_PASSES_eco1_r3 = 6
 ECO_SETUP_TARGET_eco1_r3 = 20
 ECO_SETUP_ARGS_eco1_r3 = -skip_pin_swap -skip_gate_cloning
+# On the fourth freeze, the second round with pin swaps and gate cloning
+# stopped in its first pass of setup repair on RSZ-0074 (a rebuffered net whose
+# global route reached one of its two pins, run 19), so the second round
+# repairs as the third does.
+ECO_SETUP_PASSES_eco1_r2 = $(ECO_SETUP_PASSES_eco1_r3)
+ECO_SETUP_TARGET_eco1_r2 = $(ECO_SETUP_TARGET_eco1_r3)
+ECO_SETUP_ARGS_eco1_r2 = $(ECO_SETUP_ARGS_eco1_r3)
 ECO_SETUP_ARGS ?= $(ECO_SETUP_ARGS_$(ECO_ROUND_TO))
 # eco1's third round came out of its route at -3.0 ps, with its repair stopped
 # at -0.7 ps (RSZ-0062) and 127 cells of the budget left. Its worst path at SS
