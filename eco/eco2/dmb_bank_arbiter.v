@@ -66,12 +66,14 @@ module dmb_bank_arbiter #(
     end
   end
 
-  // the winner's grant, and the last lane's share of its word
-  // the crossbar grants the other lanes that share a word
+  // the winner's grant and every share of its word
+  // a lane that another lane beat is granted when it asks for the winner's
+  // word, so the compare takes the requests before the mask, as in the base
   always @* begin : merge
     integer lane;
     for (lane = 0; lane < LANES; lane = lane + 1) begin
-      merged[lane] = asking[lane] & (request_word[11*lane + 3 +: 8] == winner_index);
+      merged[lane] = request_valid[lane] & (request_word[11*lane +: 3] == BANK) &
+        (request_word[11*lane + 3 +: 8] == winner_index);
     end
   end
 

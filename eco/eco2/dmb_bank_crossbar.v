@@ -27,7 +27,6 @@ module dmb_bank_crossbar #(
   wire [64*8-1:0]    bank_data;
 
   reg  [LANES-1:0]       won_grant;
-  reg  [LANES-1:0]       lane_grant;
   reg  [4*LANES-1:0]     refusal_count;
   reg  [4:0]             rotation_cycle;
   reg  [LANES-1:0]       aged_first;
@@ -64,10 +63,10 @@ module dmb_bank_crossbar #(
 
   // the arbiters' grants after reset, the D net of grant_stage1 in the base
   // netlist once its request decode sees only the unbeaten requests. a kit
-  // buffer keeps the net through synthesis for the ECO
+  // buffer keeps the net through synthesis for the ECO and stops synthesis
+  // from rebuilding the grants inside the lane counts
   wire [LANES-1:0] won_reset = won_grant & {LANES{~reset}};
-  wire [LANES-1:0] won_next;
-  wire [LANES-1:0] grant_next;
+  wire [LANES-1:0] lane_grant;
 
   genvar buffered;
 
@@ -75,34 +74,7 @@ module dmb_bank_crossbar #(
     for (buffered = 0; buffered < LANES; buffered = buffered + 1) begin : u_won_gen
       BUFx2_ASAP7_75t_L u_won_buffer (
         .A (won_reset[buffered]),
-        .Y (won_next[buffered])
-      );
-    end
-  endgenerate
-
-  // equal words share the read
-  // a lane asking for the bank and index of a granted lane is granted with
-  // it. the arbiters grant the last lane its share
-  always @* begin : share_select
-    integer lane;
-    integer other;
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-      lane_grant[lane] = won_next[lane];
-      for (other = 0; other < LANES; other = other + 1) begin
-        if ((other != lane) && (lane != LANES - 1))
-          lane_grant[lane] = lane_grant[lane] | (request_valid[lane] & won_next[other] &
-            (request_word[11*other +: 11] == request_word[11*lane +: 11]));
-      end
-    end
-  end
-
-  // the lane counts read the grants through a kit buffer, which stops
-  // synthesis from rebuilding the grants inside them
-  generate
-    for (buffered = 0; buffered < LANES; buffered = buffered + 1) begin : u_next_gen
-      BUFx2_ASAP7_75t_L u_next_buffer (
-        .A (lane_grant[buffered]),
-        .Y (grant_next[buffered])
+        .Y (lane_grant[buffered])
       );
     end
   endgenerate
@@ -111,7 +83,7 @@ module dmb_bank_crossbar #(
   always @(posedge clk) begin : refusals
     integer lane;
     for (lane = 0; lane < LANES; lane = lane + 1) begin
-      if (reset | grant_next[lane])
+      if (reset | lane_grant[lane])
         refusal_count[4*lane +: 4] <= 4'd0;
       else if (request_valid[lane] & ~refusal_count[4*lane + 3])
         refusal_count[4*lane +: 4] <= refusal_count[4*lane +: 4] + 4'd1;
@@ -241,7 +213,7 @@ module dmb_bank_crossbar #(
       grant_stage2 <= grant_stage1;
       read_stage1  <= read_valid;
     end
-    grant_stage1 <= grant_next;
+    grant_stage1 <= lane_grant;
   end
 
   always @(posedge clk) begin : bank_pipe
