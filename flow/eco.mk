@@ -63,11 +63,10 @@ ECO_SETUP_MARGIN ?= $(or $(ECO_SETUP_MARGIN_$(ECO_ROUND_TO)),$(ECO_SETUP_MARGIN_
 # and no other change, from -18.3)
 ECO_SETUP_PASSES_eco1_r3 = 6
 ECO_SETUP_TARGET_eco1_r3 = 20
-ECO_SETUP_ARGS_eco1_r3 = -skip_pin_swap -skip_gate_cloning
-# On the fourth freeze, the second round with pin swaps and gate cloning
-# stopped in its first pass of setup repair on RSZ-0074 (a rebuffered net whose
-# global route reached one of its two pins, run 19), so the second round
-# repairs as the third does.
+ECO_SETUP_ARGS_eco1_r3 = -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# On the fourth freeze, setup repair at 50 ps stopped on RSZ-0074 when it
+# tried to remove the buffers behind net _054747_, whose stored route it could
+# not read, so the later rounds remove no buffers either.
 ECO_SETUP_PASSES_eco1_r2 = $(ECO_SETUP_PASSES_eco1_r3)
 ECO_SETUP_TARGET_eco1_r2 = $(ECO_SETUP_TARGET_eco1_r3)
 ECO_SETUP_ARGS_eco1_r2 = $(ECO_SETUP_ARGS_eco1_r3)
