@@ -66,12 +66,15 @@ module dmb_bank_arbiter #(
     end
   end
 
-  // the winner's grant and every share of its word
-  // a lane that another lane beat is granted when it asks for the winner's
-  // word, so the compare takes the requests before the mask, as in the base
+  // the winner's grant and the shares of its word
+  // lane 0 is first in the chain, so it is granted whenever it contends here,
+  // and the crossbar grants its share of a word that it lost. every other lane
+  // asking for the winner's word is granted by the base word compare, which
+  // reads the requests before the mask
   always @* begin : merge
     integer lane;
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
+    merged[0] = asking[0];
+    for (lane = 1; lane < LANES; lane = lane + 1) begin
       merged[lane] = request_valid[lane] & (request_word[11*lane +: 3] == BANK) &
         (request_word[11*lane + 3 +: 8] == winner_index);
     end

@@ -63,9 +63,10 @@ module dmb_bank_crossbar #(
 
   // the arbiters' grants after reset, the D net of grant_stage1 in the base
   // netlist once its request decode sees only the unbeaten requests. a kit
-  // buffer keeps the net through synthesis for the ECO and stops synthesis
-  // from rebuilding the grants inside the lane counts
+  // buffer keeps the net through synthesis for the ECO
   wire [LANES-1:0] won_reset = won_grant & {LANES{~reset}};
+  wire [LANES-1:0] won_next;
+  reg  [LANES-1:0] shared_grant;
   wire [LANES-1:0] lane_grant;
 
   genvar buffered;
@@ -74,6 +75,28 @@ module dmb_bank_crossbar #(
     for (buffered = 0; buffered < LANES; buffered = buffered + 1) begin : u_won_gen
       BUFx2_ASAP7_75t_L u_won_buffer (
         .A (won_reset[buffered]),
+        .Y (won_next[buffered])
+      );
+    end
+  endgenerate
+
+  // lane 0's share of a word that another lane won
+  // the arbiters grant the other lanes their shares
+  always @* begin : share_select
+    integer other;
+    shared_grant = won_next;
+    for (other = 1; other < LANES; other = other + 1) begin
+      shared_grant[0] = shared_grant[0] | (request_valid[0] & won_next[other] &
+        (request_word[11*other +: 11] == request_word[10:0]));
+    end
+  end
+
+  // the lane counts read the grants through a kit buffer, which stops
+  // synthesis from rebuilding the grants inside them
+  generate
+    for (buffered = 0; buffered < LANES; buffered = buffered + 1) begin : u_next_gen
+      BUFx2_ASAP7_75t_L u_next_buffer (
+        .A (shared_grant[buffered]),
         .Y (lane_grant[buffered])
       );
     end
