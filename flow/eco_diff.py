@@ -2427,9 +2427,10 @@ def reuse_inverters(base, builder, flops, reconnect):
     return len(replaced)
 
 
-def use_spares(args, base, builder, reconnect, placement):
+def use_spares(args, base, builder, reconnect, placement, freed=()):
     # a new gate becomes the nearest free spare of the same function within the radius,
-    # placed at the mean of the base instances that it connects to
+    # placed at the mean of the base instances that it connects to. a base gate that the
+    # patch leaves without loads is a spare too, where it stands, and is then not removed
     if not placement:
         return []
     free = []
@@ -2440,6 +2441,10 @@ def use_spares(args, base, builder, reconnect, placement):
         if any(net is not None and base.loads.get(net) for net in outputs) or name not in placement:
             continue
         free.append(name)
+    for name in freed:
+        cell = base.cells[name]
+        if cell["kind"] == "comb" and cell["lib"].inputs and name in placement:
+            free.append(name)
     if not free:
         return []
     functions = {}
@@ -2497,10 +2502,13 @@ def assemble_patch(args, base, builder, flops, reconnect, placement=None, quiet=
     removed = sweep(base, builder, flops, reconnect)
     gone = set(removed)
     reconnect = [item for item in reconnect if item["inst"] not in gone]
-    spares = use_spares(args, base, builder, reconnect, placement)
+    spares = use_spares(args, base, builder, reconnect, placement, removed)
+    taken = set(spare for _, spare, _ in spares) & gone
+    removed = [name for name in removed if name not in taken]
+    gone -= taken
     if spares and not quiet:
-        print(f"eco_diff: spares: {len(spares)} gates take a spare, at most "
-              f"{max(distance for _, _, distance in spares):.1f} um from their place")
+        print(f"eco_diff: spares: {len(spares)} gates take a spare, {len(taken)} of them a swept base gate, "
+              f"at most {max(distance for _, _, distance in spares):.1f} um from their place")
     near_instances(base, builder, flops, reconnect, gone)
     added = len(builder.cells) + len(flops)
     return {

@@ -100,6 +100,28 @@ class TinyChange(unittest.TestCase):
         self.assertEqual(status, 0, log)
         self.assertNotIn("take a spare", log)
 
+    def test_swept_gate_as_spare(self):
+        # with the spare cluster out of reach, the new NAND2 takes the swept g_old where it stands
+        placement = os.path.join(WORK, "far_spares.loc")
+        with open(os.path.join(HERE, "base.loc")) as source, open(placement, "w") as target:
+            for line in source:
+                name, x, y, status = line.split()
+                if name.startswith("spare_"):
+                    x, y = "200.0", "200.0"
+                target.write(f"{name} {x} {y} {status}\n")
+        path = os.path.join(WORK, "swept.json")
+        status, log = engine("--base", BASE, "--revision", REVISION, "--name", "tiny", "--out", path,
+                             "--placement", placement)
+        self.assertEqual(status, 0, log)
+        self.assertIn("1 of them a swept base gate", log)
+        with open(path) as handle:
+            patch = json.load(handle)
+        self.assertEqual(patch["remove"], ["hold_0"])
+        self.assertEqual(sorted(item["pin"] for item in patch["reconnect"] if item["inst"] == "g_old"), ["A", "B", "Y"])
+        self.assertNotIn("NAND2x1_ASAP7_75t_L", [cell["master"] for cell in patch["cells"]])
+        status, log = engine("--base", BASE, "--revision", REVISION, "--name", "tiny", "--check", path)
+        self.assertEqual(status, 0, log)
+
     def test_check_accepts_the_patch(self):
         status, log = engine("--base", BASE, "--revision", REVISION, "--name", "tiny", "--check", self.patch_path)
         self.assertEqual(status, 0, log)
