@@ -104,6 +104,11 @@ ECO_SETUP_MARGIN_eco2_r2 = 20
 ECO_SETUP_PASSES_eco2_r2 = 6
 ECO_SETUP_TARGET_eco2_r2 = 10
 ECO_SIZE_ONLY ?= $(ECO_SIZE_ONLY_$(ECO_ROUND_TO))
+# eco2's patch on the fourth freeze took 185 gates and removed 75 (316 cells)
+# until the gates that it leaves without loads served as spares where they
+# stand. eco1's patch fits the budget without them and keeps the patch that
+# its rounds were built on.
+ECO_DIFF_ARGS_eco2 = --spare-swept
 # eco2's repairs run on one thread, as its trials did
 ECO_REPAIR_THREADS_eco2 = 1
 ECO_REPAIR_THREADS ?= $(ECO_REPAIR_THREADS_$(ECO_REVISION))
@@ -270,7 +275,8 @@ do-eco-patch:
 	echo "frozen netlist $$netlist"; \
 	placement=$$([ -s $(ECO_BASE_DIR)/6_final.def ] && echo "--placement $(ECO_BASE_DIR)/6_final.def" || true); \
 	$(ECO_DIFF) --base $$netlist --revision $(WORK_HOME)/results/asap7/taveta_dmb/$(ECO_NAME)_synth/1_2_yosys.v \
-	  --name $(ECO_NAME) --out $(ECO_PATCH) --budget $(ECO_BUDGET) $$placement 2>&1 | tee $(ECO_LOGS)/6_0_eco_diff.log
+	  --name $(ECO_NAME) --out $(ECO_PATCH) --budget $(ECO_BUDGET) $$placement $(ECO_DIFF_ARGS_$(ECO_NAME)) \
+	  2>&1 | tee $(ECO_LOGS)/6_0_eco_diff.log
 	test -s $(ECO_PATCH)
 
 do-eco-apply:

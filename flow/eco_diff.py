@@ -2429,8 +2429,8 @@ def reuse_inverters(base, builder, flops, reconnect):
 
 def use_spares(args, base, builder, reconnect, placement, freed=()):
     # a new gate becomes the nearest free spare of the same function within the radius,
-    # placed at the mean of the base instances that it connects to. a base gate that the
-    # patch leaves without loads is a spare too, where it stands, and is then not removed
+    # placed at the mean of the base instances that it connects to. with --spare-swept, a
+    # base gate that the patch leaves without loads is a spare too, and is then not removed
     if not placement:
         return []
     free = []
@@ -2502,7 +2502,7 @@ def assemble_patch(args, base, builder, flops, reconnect, placement=None, quiet=
     removed = sweep(base, builder, flops, reconnect)
     gone = set(removed)
     reconnect = [item for item in reconnect if item["inst"] not in gone]
-    spares = use_spares(args, base, builder, reconnect, placement, removed)
+    spares = use_spares(args, base, builder, reconnect, placement, removed if args.spare_swept else ())
     taken = set(spare for _, spare, _ in spares) & gone
     removed = [name for name in removed if name not in taken]
     gone -= taken
@@ -2612,6 +2612,8 @@ def main():
                         help="largest distance (um, x plus y) from a gate's place to the spare that takes it")
     parser.add_argument("--allow-gone", action="store_true", help="accept base registers that the revision lacks")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--spare-swept", action="store_true",
+                        help="let a base gate that the patch leaves without loads serve as a spare")
     parser.add_argument("--words", type=int, default=64, help="64-bit words of random patterns")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--passes", type=int, default=60, help="limit on the passes of the cut point proof")

@@ -111,7 +111,7 @@ class TinyChange(unittest.TestCase):
                 target.write(f"{name} {x} {y} {status}\n")
         path = os.path.join(WORK, "swept.json")
         status, log = engine("--base", BASE, "--revision", REVISION, "--name", "tiny", "--out", path,
-                             "--placement", placement)
+                             "--placement", placement, "--spare-swept")
         self.assertEqual(status, 0, log)
         self.assertIn("1 of them a swept base gate", log)
         with open(path) as handle:
