@@ -7,7 +7,6 @@ module dmb_bank_arbiter #(
   input  [LANES-1:0]       request_valid,
   input  [11*LANES-1:0]    request_word,
   input  [LANES*LANES-1:0] lane_ahead,
-  output [LANES-1:0]       grant,
   output                   read_valid,
   output                   memory_enable,
   output [7:0]             memory_index
@@ -16,7 +15,6 @@ module dmb_bank_arbiter #(
   reg  [LANES-1:0] unbeaten;
   wire [LANES-1:0] contending;
   reg  [LANES-1:0] asking;
-  reg  [LANES-1:0] merged;
   reg              found;
   reg  [7:0]       winner_index;
 
@@ -37,9 +35,9 @@ module dmb_bank_arbiter #(
   end
 
   // the base arbiter below sees only the unbeaten requests, so that the ECO
-  // rewires its request decode and keeps its priority chain and word compares.
-  // the last lane comes last in the chain and needs no mask. kit buffers keep
-  // the masked requests through synthesis
+  // rewires its request decode and keeps its priority chain for the bank
+  // address. the last lane comes last in the chain and needs no mask. kit
+  // buffers keep the masked requests through synthesis
   genvar buffered;
 
   generate
@@ -65,30 +63,6 @@ module dmb_bank_arbiter #(
       found = found | asking[lane];
     end
   end
-
-  // the winner's grant and the shares of its word
-  // lane 0 is first in the chain, so it is granted whenever it contends here,
-  // and the crossbar grants its share of a word that it lost. every other lane
-  // asking for the winner's word is granted by the base word compare, which
-  // reads the requests before the mask
-  always @* begin : merge
-    integer lane;
-    merged[0] = asking[0];
-    for (lane = 1; lane < LANES; lane = lane + 1) begin
-      merged[lane] = request_valid[lane] & (request_word[11*lane +: 3] == BANK) &
-        (request_word[11*lane + 3 +: 8] == winner_index);
-    end
-  end
-
-  // grant buffers for the ECO
-  generate
-    for (buffered = 0; buffered < LANES; buffered = buffered + 1) begin : u_grant_gen
-      BUFx2_ASAP7_75t_L u_grant_buffer (
-        .A (merged[buffered] & ~write_valid),
-        .Y (grant[buffered])
-      );
-    end
-  endgenerate
 
   assign read_valid    = found & ~write_valid;
   assign memory_enable = found | write_valid;

@@ -22,10 +22,11 @@ module dmb_bank_crossbar #(
   reg  [3*LANES-1:0] bank_stage2;
   reg  [7:0]         read_stage1;
 
-  wire [8*LANES-1:0] bank_grant;
   wire [7:0]         read_valid;
   wire [64*8-1:0]    bank_data;
 
+  wire [7:0]             bank_write;
+  reg  [LANES-1:0]       unbeaten;
   reg  [LANES-1:0]       won_grant;
   reg  [4*LANES-1:0]     refusal_count;
   reg  [4:0]             rotation_cycle;
@@ -61,12 +62,36 @@ module dmb_bank_crossbar #(
     end
   end
 
-  // the arbiters' grants after reset, the D net of grant_stage1 in the base
-  // netlist once its request decode sees only the unbeaten requests. a kit
-  // buffer keeps the net through synthesis for the ECO
+  // grants
+  // a request ahead of every other request at its bank wins it, and a request
+  // for the same bank and word as a winner shares the read. the grants need
+  // no winner's index, so they do not wait for the arbiters' priority chains
+  always @* begin : grant_select
+    integer lane;
+    integer other;
+    for (lane = 0; lane < LANES; lane = lane + 1) begin
+      unbeaten[lane] = request_valid[lane];
+      for (other = 0; other < LANES; other = other + 1) begin
+        if (other != lane)
+          unbeaten[lane] = unbeaten[lane] & ~(request_valid[other] & lane_ahead[LANES*other + lane] &
+            (request_word[11*other +: 3] == request_word[11*lane +: 3]));
+      end
+    end
+    for (lane = 0; lane < LANES; lane = lane + 1) begin
+      won_grant[lane] = unbeaten[lane];
+      for (other = 0; other < LANES; other = other + 1) begin
+        if (other != lane)
+          won_grant[lane] = won_grant[lane] | (unbeaten[other] &
+            (request_word[11*other +: 11] == request_word[11*lane +: 11]));
+      end
+      won_grant[lane] = won_grant[lane] & request_valid[lane] & ~bank_write[request_word[11*lane +: 3]];
+    end
+  end
+
+  // the grants after reset, the D net of grant_stage1 in the base netlist. a
+  // kit buffer keeps the net through synthesis for the ECO and stops synthesis
+  // from rebuilding the grants inside the lane counts
   wire [LANES-1:0] won_reset = won_grant & {LANES{~reset}};
-  wire [LANES-1:0] won_next;
-  reg  [LANES-1:0] shared_grant;
   wire [LANES-1:0] lane_grant;
 
   genvar buffered;
@@ -75,28 +100,6 @@ module dmb_bank_crossbar #(
     for (buffered = 0; buffered < LANES; buffered = buffered + 1) begin : u_won_gen
       BUFx2_ASAP7_75t_L u_won_buffer (
         .A (won_reset[buffered]),
-        .Y (won_next[buffered])
-      );
-    end
-  endgenerate
-
-  // lane 0's share of a word that another lane won
-  // the arbiters grant the other lanes their shares
-  always @* begin : share_select
-    integer other;
-    shared_grant = won_next;
-    for (other = 1; other < LANES; other = other + 1) begin
-      shared_grant[0] = shared_grant[0] | (request_valid[0] & won_next[other] &
-        (request_word[11*other +: 11] == request_word[10:0]));
-    end
-  end
-
-  // the lane counts read the grants through a kit buffer, which stops
-  // synthesis from rebuilding the grants inside them
-  generate
-    for (buffered = 0; buffered < LANES; buffered = buffered + 1) begin : u_next_gen
-      BUFx2_ASAP7_75t_L u_next_buffer (
-        .A (shared_grant[buffered]),
         .Y (lane_grant[buffered])
       );
     end
@@ -179,6 +182,8 @@ module dmb_bank_crossbar #(
         write_data  <= hit_data;
       end
 
+      assign bank_write[bank] = write_valid;
+
       dmb_bank_arbiter #(
         .LANES (LANES),
         .BANK  (bank)
@@ -188,7 +193,6 @@ module dmb_bank_crossbar #(
         .request_valid (request_valid),
         .request_word  (request_word),
         .lane_ahead    (lane_ahead),
-        .grant         (bank_grant[LANES*bank +: LANES]),
         .read_valid    (read_valid[bank]),
         .memory_enable (memory_enable),
         .memory_index  (memory_index)
@@ -218,15 +222,6 @@ module dmb_bank_crossbar #(
       assign bank_data[64*bank +: 64] = read_flops;
     end
   endgenerate
-
-  // grants travel beside the read
-  always @* begin : grant_merge
-    integer index;
-    won_grant = {LANES{1'b0}};
-    for (index = 0; index < 8; index = index + 1) begin
-      won_grant = won_grant | bank_grant[LANES*index +: LANES];
-    end
-  end
 
   always @(posedge clk) begin
     if (reset) begin
