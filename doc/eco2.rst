@@ -102,9 +102,9 @@ The revision's RTL lies in eco/eco2 and its design file in eco/eco2/design.json,
    * - taveta_dmb
      - request_aged of every lane to the bank crossbar
    * - dmb_bank_crossbar
-     - refusal_count, rotation_cycle and aged_first, the lane order of the cycle (lane_ahead) to every arbiter, and the grant of lane 0 when it asks for the bank and word of a granted lane
+     - refusal_count, rotation_cycle and aged_first, the lane order of the cycle (lane_ahead) to every arbiter, and the grants. A lane is granted when no load writes its bank and either no other lane asking at that bank is ahead of it or it asks for the same bank and word as such an unbeaten lane
    * - dmb_bank_arbiter
-     - a request that another lane asking at the same bank is ahead of is masked before the base priority chain, which picks the winner's word among the unbeaten requests. Lanes 1 and up asking for that word are granted by the base word compares, which read the requests before the mask. Lane 0 is granted here only when it is unbeaten
+     - a request that another lane asking at the same bank is ahead of is masked before the base priority chain, which picks the word that the bank reads. The arbiter no longer gives the grants
 
 .. list-table::
    :header-rows: 1
