@@ -18,25 +18,25 @@ taveta_dmb,setup_slack_ns,0.035838
 taveta_dmb,synth_cells,74086
 taveta_dmb,timed_endpoints,61266
 taveta_dmb,wire_length_um,785008
-taveta_dmb-eco1,bench_cycles,10702
+taveta_dmb-eco1,bench_cycles,10704
 taveta_dmb-eco1,bench_node_rate_milli,966
 taveta_dmb-eco1,bench_node_rate_min_lane_milli,950
 taveta_dmb-eco1,bench_records_per_beat_milli,2807
 taveta_dmb-eco1,bench_steady_end_ns,3851
 taveta_dmb-eco1,bench_steady_start_ns,1162
-taveta_dmb-eco1,cell_area_um2,12337
+taveta_dmb-eco1,cell_area_um2,12188.2
 taveta_dmb-eco1,core_area_um2,49970.3
 taveta_dmb-eco1,die_area_um2,51160.1
 taveta_dmb-eco1,excepted_endpoints,4
 taveta_dmb-eco1,exceptions,8
-taveta_dmb-eco1,hold_slack_ns,0.00348
+taveta_dmb-eco1,hold_slack_ns,0.004222
 taveta_dmb-eco1,max_delays_ns,1.06667
 taveta_dmb-eco1,period_ns,1.06667
-taveta_dmb-eco1,power_mw,139.242
-taveta_dmb-eco1,setup_slack_ns,0.041247
-taveta_dmb-eco1,synth_cells,75356
-taveta_dmb-eco1,timed_endpoints,61274
-taveta_dmb-eco1,wire_length_um,778838
+taveta_dmb-eco1,power_mw,138.743
+taveta_dmb-eco1,setup_slack_ns,0.020634
+taveta_dmb-eco1,synth_cells,73958
+taveta_dmb-eco1,timed_endpoints,61282
+taveta_dmb-eco1,wire_length_um,792127
 taveta_dmb-eco2,bench_cycles,10539
 taveta_dmb-eco2,bench_node_rate_milli,969
 taveta_dmb-eco2,bench_node_rate_min_lane_milli,961

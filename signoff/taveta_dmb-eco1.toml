@@ -14,43 +14,36 @@ gds = "build/flow/results/asap7/taveta_dmb/eco1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# printed by flow/frozen_except.py eco1: 19 removed cells, 16 moved cells, 4 added flops
+# printed by flow/frozen_except.py eco1: 22 removed cells, 6 moved cells, 4 added flops
 except = [
-  "_107640_",
-  "_107645_",
-  "_107650_",
-  "_107654_",
-  "_112528_",
-  "_112530_",
-  "_112531_",
-  "_112564_",
-  "_112745_",
-  "_114075_",
-  "_114076_",
-  "_114105_",
-  "_114297_",
-  "_115649_",
-  "_115692_",
-  "place7374",
-  "place7393",
-  "place7394",
-  "place7396",
-  "_115691_",
-  "_115819_",
-  "_115820_",
-  "_115822_",
-  "_115832_",
-  "_115838_",
-  "_115840_",
-  "_115842_",
-  "_115843_",
-  "_115881_",
-  "place7593",
-  "spare_bank_2_AO22x1",
-  "spare_bank_2_AOI22x1",
-  "spare_lane0_17_AND2x2",
-  "spare_lane0_28_BUFx4",
-  "spare_lane2_28_AND2x2",
+  "_108142_",
+  "_108147_",
+  "_108152_",
+  "_108157_",
+  "_113217_",
+  "_113252_",
+  "_113423_",
+  "_114773_",
+  "_114774_",
+  "_114781_",
+  "_116325_",
+  "_116341_",
+  "_116342_",
+  "_116356_",
+  "_116366_",
+  "_116549_",
+  "place7443",
+  "place7444",
+  "place7445",
+  "place7449",
+  "wire10583",
+  "wire10584",
+  "_110911_",
+  "_116572_",
+  "spare_bank_15_NOR2x1",
+  "spare_bank_33_AO22x1",
+  "spare_bank_6_AO22x1",
+  "spare_bank_7_AND2x2",
   "u_decoder.early_emit_flop[0]$_SDFFE_PN0P_",
   "u_decoder.early_emit_flop[1]$_SDFFE_PN0P_",
   "u_decoder.early_emit_flop[2]$_SDFFE_PN0P_",
