@@ -117,13 +117,9 @@ Every register of the base design keeps its name, so the ECO script can find eac
 
 The new logic maps to 25 cells per lane against 4 for the base decision (the decision alone, mapped with the slow LVT Liberty), and to about 16 cells in the decoder with its four flops, so the change adds about 80 cells at three lanes, within the 300-cell limit of a late change. A full synthesis of the revision gave 75,374 cells against 73,669 for the base with the same settings, but the difference lies in cells that ABC mapped to the other threshold voltage across the whole design, and not in the change. The whole fan-in cones of the changed registers hold 1,759 cells in the revision's netlist, because they include the pass counters, the credit counters and the register read multiplexer. The ECO script must therefore insert the compare at the emit_node and refine_node nets and the field at the read multiplexer, and must not copy whole cones.
 
-The patch engine (flow/eco_diff.py, the do-eco-patch step of make eco1) was run against the netlist and DEF of run 7b's stock final database, since base_eco was not written. It adds 39 gates and the 4 free-running flops of the field, removes 19 gates and reconnects 251 pins, and 47 of the gates take a spare within 18.7 um of their place. The patched netlist equals the revision on all 16,841 endpoints, in simulation over 4,096 patterns and by the yosys-abc equivalence check, and the engine took 349 s. On the frozen database of run 9 the patch adds 44 cells and removes 19, slew repair adds 10 buffers and hold repair none, so 73 cells change and no existing cell moves. The four field flops join free-running clock leaves (clknet_leaf_213 and clknet_leaf_327) and chains 8 and 10, each after the nearest scan flop on its own leaf. Run 10 routed the revision to the end with the same 73 cells, and its sign-off failed on setup and slew (Taveta-DMB runs, run 10). The worst setup slack at SS is -575.1 ps, from early_emit_flop[3] to pass_count[11] of lane 2, and lane 2's decision from straddle9 has -132.9 ps. The path runs up and down the die between the decoder, spare gates up to 80 um from the cells that they connect, reused base gates and lane 2, about 700 um in all, and the ECO round repairs no setup. The 7 pins over the slew limit are those of a base inverter that now drives a new gate 151 um away, which the slew repair before the route did not see, and nothing repairs after the route. Lanes 0 and 1 keep +221.3 and +156.2 ps into the decision. A repair trial on the routed revision (slew and setup repair without a route, Taveta-DMB runs, run 10) cleared the slew violations and reached +6.2 ps at SS with 18 cells added and 53 resized, so a repair round on the routed revision followed by a route of the changed nets is the next step. Should it fail, the field changes only while every lane is empty (Configuration), which would allow two cycles from early_emit_flop into the lanes with a bench assertion and a written reason; a copy of the field in each lane is the other choice.
+``make eco1`` builds the revision on the frozen database of the base, the fourth netlist freeze (flow/eco.mk). The patch engine (flow/eco_diff.py) adds 49 gates and the 4 free-running flops of the field and removes 22 gates, and the patched netlist equals the revision on every endpoint in simulation and by the yosys-abc equivalence check. The four field flops join free-running clock leaves and scan chains, each after the nearest scan flop on its own leaf. On the routed database the patch and its slew and hold repair change 90 cells, and setup at SS is -231.7 ps (lane 2's credit[8]), because the patch's gates and the spares that it reuses lie along paths that cross the die.
 
-Run 11 added timing rounds to make eco1 (Taveta-DMB runs, run 11): each reads the routed revision with its own extraction, repairs slew, setup and hold with every unchanged cell locked, routes the changed nets alone and writes the final report, until that report meets setup and hold or after three rounds. The first round (setup to 25 ps) added 25 buffers and resized cells and came out of its route at -23.6 ps at SS, the second (to 50 ps) resized 16 cells and came out at -18.3 ps, because the repair times the nets that it touches from their placement, which read about 38 ps better than their extraction, and because a pin swap leaves its nets' extraction unreadable. The third round swaps no pins and reads the extraction again after each pass; it resized 54 cells, the repair stopped at -0.7 ps, and the final report reads -3.0 ps at SS at one endpoint (pass_count[17] of lane 2), +223.6 ps at FF, hold +9.0 and +3.5 ps, and no slew violation. The revision changes 173 cells against the frozen database (79 added, 19 removed, 75 resized, 12 of them moved by legalization beside their locked neighbours), so make eco1 ends at its final slack check, and the revision is not signed off. The path still runs up and down the die through the patch's far gates and spares, whose places the rounds do not change.
-
-Run 12 added a fourth round that moves cells instead of resizing them (Taveta-DMB runs, run 12). It takes the six worst paths at SS by the extraction and moves each combinational cell on them that an earlier step had already changed, so that the move costs nothing against the budget, to the median of its connections, with its two neighbours on the path counted twice. It moved 11 cells. Among them, the patch's OA221 (eco1_c159) went from y = 101 um to 47 um beside the compare that feeds it, and a resized base inverter (_115881_) went from y = 63 um to 122 um beside the buffer that drives it. The round repairs no setup, because the repair would time the moved cells' nets by their old wires, and it adds no cell. Its final report reads +41.2 ps at SS and +223.6 ps at FF, with hold at +9.0 and +3.5 ps. The revision still changes 173 cells (16 of them moved), and make eco1 now stops after this round.
-
-Run 19 applied the patch to the fourth netlist freeze, the base with the decoder's batch-end repair and eco1's repaired copy of the decoder (Taveta-DMB runs, run 19): 49 gates and 4 flops added, 22 removed, 90 cells counted, setup -231.7 ps at SS (lane 2's credit[8]). The first timing round came out of its route at -17.2 ps with 122 cells. The second round stopped in its setup repair with RSZ-0074 (a net whose global route the repair's estimate could not rebuild), so make eco1 ended at the first round and the revision is not yet built on the current freeze.
+Two timing rounds follow, each on the routed revision with its own extraction and every unchanged cell locked, each ending in a route of the changed nets and the final report. The first repairs slew, setup to 25 ps and hold, and comes out of its route at -17.2 ps. The second repairs setup to 50 ps in passes, reading the extraction again after each, since the repair times the nets that it touches from their placement, which reads better than their extraction. It swaps no pins, clones no gates and removes no buffers, because a pin swap leaves its nets' extraction unreadable and buffer removal stopped on a net whose stored route the repair could not rebuild (RSZ-0074). It resizes 22 cells, and its final report reads +20.6 ps at SS and +203.4 ps at FF, with hold at +8.4 and +4.2 ps. The revision changes 144 cells against the frozen database (90 added, 22 removed, 32 resized), and its sign-off passes (Taveta-DMB runs, run 20). The third and fourth rounds of flow/eco.mk run only when the second misses setup or hold.
 
 The revision and the base were synthesized with the flow's settings and timed with OpenSTA at SS 0.63 V 100 C with the func mode constraints, ideal clocks and no wire load. The memories have a typical Liberty view only, so the figures are estimates.
 
