@@ -92,7 +92,8 @@ eco-repair:
 
 do-eco-repair:
 	mkdir -p $(RESULTS) $(foreach folder,logs reports objects,$(WORK_HOME)/$(folder)/asap7/taveta_dmb/$(FLOW_VARIANT))
-	ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+	ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_M2_CELLS=$(ECO_ROUTE_M2_CELLS) \
+	  /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
 	  $(call ORFS_RUN,$(FLOW_DIR)/eco_repair.tcl) 2>&1 | tee $(WORK_HOME)/logs/asap7/taveta_dmb/$(FLOW_VARIANT)/6_0_eco.log
 	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
 	  $(call ORFS_RUN,$(FLOW_DIR)/eco_report.tcl) 2>&1 | tee -a $(WORK_HOME)/logs/asap7/taveta_dmb/$(FLOW_VARIANT)/6_0_eco.log

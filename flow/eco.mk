@@ -109,6 +109,8 @@ ECO_SIZE_ONLY ?= $(ECO_SIZE_ONLY_$(ECO_ROUND_TO))
 # stand. eco1's patch fits the budget without them and keeps the patch that
 # its rounds were built on.
 ECO_DIFF_ARGS_eco2 = --spare-swept
+# eco2's route releases the held M2 wires over its new flops (flow/eco_route.tcl)
+ECO_ROUTE_M2_CELLS_eco2 = 1
 # eco2's repairs run on one thread, as its trials did
 ECO_REPAIR_THREADS_eco2 = 1
 ECO_REPAIR_THREADS ?= $(ECO_REPAIR_THREADS_$(ECO_REVISION))
@@ -134,7 +136,7 @@ $(ECO_REVISIONS):
 	test -s $(abspath $(ECO_FROZEN_ODB))
 	$(ECO_FLOW) synth FLOW_VARIANT=$@_synth VERILOG_FILES="$(call eco_sources,$@)"
 	$(ECO_FLOW) FLOW_VARIANT=$@_patch ECO_NAME=$@ do-eco-patch
-	$(ECO_FLOW) FLOW_VARIANT=$@_patch do-eco-apply
+	$(ECO_FLOW) FLOW_VARIANT=$@_patch ECO_ROUTE_M2_CELLS=$(ECO_ROUTE_M2_CELLS_$@) do-eco-apply
 	$(MAKE) --no-print-directory -f $(ECO_MK) eco-count ECO_REVISION=$@_patch
 	$(MAKE) --no-print-directory -f $(ECO_MK) eco-timing-rounds ECO_REVISION=$@ ECO_FIRST_ROUND=1
 
@@ -177,7 +179,7 @@ eco-timing-round:
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_THREADS=$(ECO_REPAIR_THREADS) ECO_HOLD_MARGIN=$(ECO_ROUND_HOLD_MARGIN) \
 	  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" \
 	  ECO_REPLACE_PATHS=$(ECO_REPLACE_PATHS) ECO_REPLACE_SLACK=$(ECO_REPLACE_SLACK) \
-	  ECO_SIZE_ONLY=$(ECO_SIZE_ONLY) \
+	  ECO_SIZE_ONLY=$(ECO_SIZE_ONLY) ECO_ROUTE_M2_CELLS=$(ECO_ROUTE_M2_CELLS_$(ECO_REVISION)) \
 	  ECO_BUDGET_LEFT=$$(( $(ECO_BUDGET) - $$used )) \
 	  ECO_CELL_PREFIX=eco_$(ECO_ROUND_TO) ECO_PATCH_CHANGES=$(ECO_CHECKS)/count_$(ECO_ROUND_FROM).txt \
 	  do-eco-repair
@@ -283,7 +285,7 @@ do-eco-apply:
 	test "$(FLOW_VARIANT)" != "$(notdir $(ECO_BASE_DIR))"
 	mkdir -p $(RESULTS) $(foreach folder,logs reports objects,$(WORK_HOME)/$(folder)/asap7/taveta_dmb/$(FLOW_VARIANT))
 	rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.odb
-	ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_PATCH=$(ECO_PATCH) ECO_BUDGET=$(ECO_BUDGET) \
+	ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_PATCH=$(ECO_PATCH) ECO_BUDGET=$(ECO_BUDGET) ECO_ROUTE_M2_CELLS=$(ECO_ROUTE_M2_CELLS) \
 	  /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
 	  $(call ORFS_RUN,$(FLOW_DIR)/eco_apply.tcl) 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc

@@ -853,22 +853,36 @@ if { ![env_var_equals ECO_ROUTE_CHECK 1] } {
   # via positions of that pin; the router cannot move it, and in run 8 such
   # wires left M2 shorts that no iteration cleared. Those held nets are
   # released as well, when ECO_ROUTE_CELLS names the cells.
+  # With ECO_ROUTE_M2_CELLS set, a held M2 wire anywhere over a new or moved
+  # cell whose master has M2 obstructions is released too: eco2's new scan
+  # flops left four such shorts in run 20, which the final check failed.
   set on_cells [dict size $blocking]
   set crossing 0
   if { [env_var_exists_and_non_empty ECO_ROUTE_CELLS] } {
     set pin_boxes [dict create]
     dict for {cell_name cell} $changed_cells {
+      set rects {}
       foreach iterm [$cell getITerms] {
         if { [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND} } {
           continue
         }
         foreach geometry [$iterm getGeometries] {
-          lassign $geometry layer rect
-          set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-          for { set bx [expr { [$rect xMin] / $bucket }] } { $bx <= [$rect xMax] / $bucket } { incr bx } {
-            for { set by [expr { [$rect yMin] / $bucket }] } { $by <= [$rect yMax] / $bucket } { incr by } {
-              dict lappend pin_boxes $bx,$by $box
-            }
+          lappend rects [lindex $geometry 1]
+        }
+      }
+      if { [env_var_equals ECO_ROUTE_M2_CELLS 1] } {
+        foreach obstruction [[$cell getMaster] getObstructions] {
+          if { [$obstruction getTechLayer] ne "NULL" && [[$obstruction getTechLayer] getName] eq "M2" } {
+            lappend rects [$cell getBBox]
+            break
+          }
+        }
+      }
+      foreach rect $rects {
+        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        for { set bx [expr { [$rect xMin] / $bucket }] } { $bx <= [$rect xMax] / $bucket } { incr bx } {
+          for { set by [expr { [$rect yMin] / $bucket }] } { $by <= [$rect yMax] / $bucket } { incr by } {
+            dict lappend pin_boxes $bx,$by $box
           }
         }
       }
@@ -918,7 +932,8 @@ if { ![env_var_equals ECO_ROUTE_CHECK 1] } {
       }
     }
   }
-  puts "eco route: $crossing held nets with M2 wires across a signal pin of a new or moved cell released"
+  puts "eco route: $crossing held nets with M2 wires across a signal pin of a new or moved cell released\
+    [expr { [env_var_equals ECO_ROUTE_M2_CELLS 1] ? {(or over one with M2 obstructions)} : {} }]"
 
   set stream [open $work_dir/released.txt a]
   dict for {name net} $blocking {
