@@ -6,12 +6,12 @@ Taveta-DMB is the displacement micro-map binner of a mobile GPU's tiler. It take
 
 The picture is the stock final database of run 7b, from the flow's final report ([runs/r05_closure.rst](runs/r05_closure.rst), which also has the congestion map).
 
-**Status: the base, rebuilt with the decoder's batch-end repair, ends SIGNOFF PASS (run 19). The late changes are not yet rebuilt on it.** The repair (commits 6002ac0 and 90745a1) holds every packet behind a batch end until the batch end's marker has left the output port, holds the batch end until its records have left, and keeps load_wait low for a load behind it (Taveta-DMB interface, Order and concurrency). Run 18 rebuilt the base from a fresh clone with it ([Run 18: the decoder's batch-end repair, and the base rebuilt with it](runs/r16_batch_end_repair.rst)); its database missed the clock slew limit on 20 clock pins, and run 19 mended them with a third ECO round that gives such pins a clock buffer of their own ([Run 19: clock buffers for far clock pins, and the base signed off](runs/r17_clock_slew.rst)). Release 1.0 (tag v1.0), and the databases and views of taveta_dmb-eco1 and taveta_dmb-eco2 under views/eco1 and views/eco2, are older: in them a packet behind a batch end can act before the marker has been sent, and their pins are run 9's.
+**Status: the base, rebuilt with the decoder's batch-end repair, ends SIGNOFF PASS (run 19), and taveta_dmb-eco1, rebuilt on it, ends SIGNOFF PASS (run 20). taveta_dmb-eco2 is not yet rebuilt on it.** The repair (commits 6002ac0 and 90745a1) holds every packet behind a batch end until the batch end's marker has left the output port, holds the batch end until its records have left, and keeps load_wait low for a load behind it (Taveta-DMB interface, Order and concurrency). Run 18 rebuilt the base from a fresh clone with it ([Run 18: the decoder's batch-end repair, and the base rebuilt with it](runs/r16_batch_end_repair.rst)); its database missed the clock slew limit on 20 clock pins, and run 19 mended them with a third ECO round that gives such pins a clock buffer of their own ([Run 19: clock buffers for far clock pins, and the base signed off](runs/r17_clock_slew.rst)). Run 20 rebuilt taveta_dmb-eco1 on that freeze and changed eco2's arbitration RTL, the patch engine and the ECO route for eco2 ([Run 20: the late changes rebuilt on the fourth freeze](runs/r18_revisions.rst)). Release 1.0 (tag v1.0), and the database and views of taveta_dmb-eco2 under views/eco2, are older: in them a packet behind a batch end can act before the marker has been sent, and their pins are run 9's.
 
 | Level | Final database | Rebuilt from a clean checkout by | Time and peak memory | signoff run | Run and commit |
 |---|---|---|---|---|---|
 | base | base_eco after three ECO rounds, the fourth netlist freeze (run 19) | `make signoff`; not run in one piece at the current commit: run 18 ran the stock flow and the first two rounds from a fresh clone at 90745a1, run 19 the third round at cf5ba07 in that clone, and the rest of the recipe by `make -o final signoff` after committing the views (see Open) | 3 h 8 min to the second round, 25 min for the third, 31 min for hand-off and sign-off; 43.8 GB used on the machine at most (run 18), 42.2 GB in the third round's process | SIGNOFF PASS, 28 checks | [run 19](runs/r17_clock_slew.rst), sign-off at cc6911b |
-| taveta_dmb-eco1 | eco1_r4, on run 9's freeze, decoder before the repair | `make eco1`, then `make handoff VARIANT=eco1 FINAL_VARIANT=eco1` | 3 h 45 min, 47.4 GB | SIGNOFF PASS with --release, 30 checks (release 1.0); not run since | [run 15](runs/r13_release_eco1.rst) at 0818a8a |
+| taveta_dmb-eco1 | eco1_r2 after the patch and two timing rounds, on run 19's freeze | `make eco1`, then `make handoff VARIANT=eco1 FINAL_VARIANT=eco1`; not run in one piece: run 19 ran the synthesis, the patch and the first round, run 20 the second round from the first (`make -f flow/eco.mk eco-timing-rounds ECO_REVISION=eco1 ECO_FIRST_ROUND=2`) | 26 min and 43.8 GB for the second round, 29 min for sign-off | SIGNOFF PASS, 29 checks | [run 20](runs/r18_revisions.rst), sign-off at 90f71c4 with the views and [frozen] list of d4d7366 |
 | taveta_dmb-eco2 | eco2_r2, on run 9's freeze, decoder before the repair | `make eco2`, then `make handoff VARIANT=eco2 FINAL_VARIANT=eco2` | 3 h 18 min, 45.7 GB | SIGNOFF PASS with --release, 30 checks (release 1.0); not run since | [run 14](runs/r12_release_eco2.rst) at 216e8e4 |
 
 Open:
@@ -63,20 +63,21 @@ The first freeze, of release 1.0, was run 9's base_eco with one ECO round (flow 
 
 Figures that rest on the SRAM macros are estimates, because the macros have only a typical Liberty view.
 
-Both late changes were signed off on run 9's freeze (run 12, [runs/r10_path_placement.rst](runs/r10_path_placement.rst)) and are part of release 1.0; they have not been rebuilt on run 16's. The figures are sign-off's:
+taveta_dmb-eco1 was rebuilt on the fourth freeze in run 20 ([runs/r18_revisions.rst](runs/r18_revisions.rst)); taveta_dmb-eco2's column is release 1.0's, on run 9's freeze (run 12, [runs/r10_path_placement.rst](runs/r10_path_placement.rst)). The figures are sign-off's:
 
-| Target | taveta_dmb-eco1 (eco1_r4, run 12) | taveta_dmb-eco2 (eco2_r2, run 12) |
+| Target | taveta_dmb-eco1 (eco1_r2, run 20) | taveta_dmb-eco2 (eco2_r2, run 12, release 1.0) |
 |---|---|---|
-| cells changed against the frozen database (at most 300) | 173: 79 added, 19 removed, 75 resized (16 moved, by legalization or by the fourth round) | 300: 238 added, 30 removed, 32 resized (15 moved by legalization) |
-| new flops | 4, on two existing clock leaves, in chains 8 and 10 | 56, on 17 existing clock leaves, in chains 6 to 11 |
-| setup at SS, TT and FF | +41.2, +170.7 and +222.3 ps (sign-off; at SS early_emit_flop[3] to pass_count[7] of lane 0) | +10.8, +158.7 and +218.5 ps (sign-off; at SS request_word of lane 1 to refusal_count[2]) |
-| hold at SS, TT and FF | +9.0, +6.5 and +3.5 ps (sign-off) | +8.9, +7.3 and +1.3 ps (sign-off) |
+| cells changed against the frozen database (at most 300) | 144: 90 added, 22 removed, 32 resized (6 moved by legalization) | 300: 238 added, 30 removed, 32 resized (15 moved by legalization) |
+| new flops | 4, on three existing clock leaves, in chain 7 | 56, on 17 existing clock leaves, in chains 6 to 11 |
+| setup at SS, TT and FF | +20.6, +150.0 and +200.6 ps (sign-off) | +10.8, +158.7 and +218.5 ps (sign-off; at SS request_word of lane 1 to refusal_count[2]) |
+| hold at SS, TT and FF | +8.4, +5.6 and +4.2 ps (sign-off) | +8.9, +7.3 and +1.3 ps (sign-off) |
 | slew | no pin over (sign-off electrical) | no pin over (sign-off electrical) |
 | bench_node_rate_milli (at least 900) | 966 | 969 |
-| power and IR drop | 139.2 mW, 2.52% | 139.9 mW, 2.54% |
-| verdict (sign-off at commit 7a7d9ee for eco1, 85ad162 for eco2) | SIGNOFF PASS: 30 checks pass, recorded in runs/signoff.csv | SIGNOFF PASS: 30 checks pass, recorded in runs/signoff.csv |
+| power and IR drop | 138.7 mW, 2.53% | 139.9 mW, 2.54% |
+| hold buffers (below 4,000) | 2,901 (own hold-buffers) | 5,701, pending |
+| verdict | SIGNOFF PASS: 29 checks pass, recorded in runs/signoff.csv | SIGNOFF PASS: 30 checks pass (sign-off at 85ad162) |
 
-Each round's repair timed the nets that it touched from their placement, which read about 38 ps better than their extraction, and each lost that slack in its route; eco1's third round reads the extraction again after each pass and swaps no pins, and ended 3.0 ps short where the repair stopped. eco1's fourth round moved 11 cells that earlier steps had changed to places between their neighbours on the worst paths, which the patch had spread across the die, and reached +41.2 ps without a further cell. eco2's repairs are bounded by the budget, since its patch alone changes 229 cells. Its second round held every cell that the patch and the first round had not changed and resized 29 of the others to larger or faster-threshold cells, which costs nothing more, and reached +10.8 ps. Its worst path is still about 24 stages of logic from the request flops through the aging select and the grant, so it keeps little margin at SS.
+eco1's patch changes 90 cells and leaves -231.7 ps at SS, because its gates and the spares that it reuses lie along paths that cross the die. Its first timing round repairs slew, setup to 25 ps and hold and comes out of its route at -17.2 ps; the second resizes 22 cells in passes that read the extraction again after each, without pin swaps, gate cloning or buffer removal, and reaches +20.6 ps.
 
 ## Layout of the repository
 
