@@ -137,7 +137,7 @@ The revision's RTL lies in eco/eco2 and its design file in eco/eco2/design.json,
 
 That is 56 flops at three lanes, all on the ungated clock. aged_ring has no reset. Every context passes stage 9 before a reset's first token is taken in stage 0, and a context without a token clears its bit there, so every aged bit is clear when its context first asks after a reset, as the reset rule requires. A token is taken 4 cycles after a reset at the earliest, and the ring needs 3. The directed run reset_aging drives request_aged directly and does not test this. The contention run, with three resets while requests are aged, gives the same log as the revision with the reset did. Every register of the base design keeps its name. The changed fan-in cones are those of grant_stage1 and of the address pins of the eight pyramid banks, besides the new registers, and the lane order reaches every bank from the crossbar.
 
-The RTL keeps the base arbiter's request decode, priority chain and word compares, and feeds the decode with the unbeaten requests. Kit buffers (BUFx2) on the masked requests, the grants and the grant_stage1 input hold those nets through synthesis, so that the patch engine finds them in the base netlist and rewires them instead of copying the arbiters. Against the netlist of run 7b's stock final database, flow/eco_diff.py gives 164 gates and 56 flops added and 30 gates removed without the base DEF, 250 cells against the limit of 300, and 137 gates, 56 flops and 29 removed (222) with the DEF as make eco2 gives it, since 26 gates then take spares. The patched netlist equals the revision on all 16,893 endpoints in simulation and by the yosys-abc equivalence check. Before the restructure the same engine gave 548 cells. The mask and the shared words add about 9 gate levels from the request flops to grant_stage1 (26 against 17) and one to the bank addresses, which was not yet timed on a placed revision. The patch has not yet been applied to a routed database, and hold buffers on the new flops' scan links will count towards the limit there.
+The arbiters keep the base request decode and priority chain for the bank address and feed the decode with the unbeaten requests. The grants are made in the crossbar from the unbeaten requests and the word compares between lanes, so they do not wait for the chains. Kit buffers (BUFx2) on the masked requests and on the grant_stage1 input hold those nets through synthesis, so that the patch engine finds them in the base netlist and rewires them instead of copying the arbiters. On the fourth netlist freeze the engine adds 145 gates and the 56 flops and removes 46 gates, and 73 gates take a spare, 14 of them base gates that the patch leaves without loads (``--spare-swept``). The patched netlist equals the revision on every endpoint in simulation and by the yosys-abc equivalence check. The engine reuses the base arbiters' chains and word compares wherever they give a grant once the requests are rewired, so the worst path at SS runs from a request flop through the aging mask (5 cells) and 11 cells of a base chain into lane 2's refusal_count, within about 30 um of the bank channel. The patch's route releases the held M2 wires over the new flops, whose masters have M2 obstructions (ECO_ROUTE_M2_CELLS). With its hold repair it changes 248 cells, and setup at SS is -404.2 ps. The first timing round repairs slew, setup to 15 ps and hold within the 52 cells left, adds 37 buffers and resizes 11 cells (296 in all), and comes out of its route at -33.7 ps. The second resizes only cells that the patch and the first round changed, which costs nothing more, and reads the extraction again after each pass; it resizes 12 cells, and its final report reads +14.2 ps at SS and +201.4 ps at FF, with hold at +9.1 and +3.2 ps. The revision changes 296 cells against the frozen database (239 added, 46 removed, 11 resized), 4 within the limit. Its sign-off passes every check but routing, which finds two M2 corner-spacing markers between held wires and new flops (aged_ring[7] of lane 0, refusal_count[10]); the patch route releases held M2 wires that cross a new flop, not those that end within spacing of its corner, so the revision is not yet signed off (Taveta-DMB runs, run 20).
 
 The new logic was mapped piece by piece with the flow's Liberty and cell exclusions: 9 cells for the winner of each bank, 115 cells for the lane counts, rotation and lane order with their 20 flops, and 31 cells for the aged bits of each lane. That is about 280 cells at three lanes, near the 300-cell limit of a late change. A full synthesis of the revision gives 75,787 cells against 73,669 for the base with the same settings, and a synthesis of the bank crossbar alone gives 208 cells for each arbiter against 160, because ABC maps the whole arbiter again. The ECO script must therefore insert the winner at the selects of the existing priority chain and must not copy whole cones. Hold buffers on the scan links of the new flops count towards the limit and are not in this estimate.
 
@@ -303,14 +303,7 @@ Twelve hand-made mutants of the aging logic were built and run on the directed r
    * - equal words not shared
      - every run under the arbitration check, and ``equal_word``
 
-The sign-off tool's function checks were run on a scratch configuration of the revision's design file with the four port-level cases as an extra bench (``--only lock,design,bench,mutants,coverage``). The design, bench, coverage (100% of lines, 98.9% of branches) and mutant checks passed, with 27 of 30 and 19 of 20 mutants caught. The port-level benches cannot see the arbitration, which only moves records in time. Of the 16 mutants drawn in the revision's files, 13 were caught. Two survivors lie in lines copied from the base design (a load write enable held and a triangle store enable held, as in the base run). The third is the reset value of rotation_cycle, which only shifts the windows, and ``reset_aging`` checks the move at cycle 24 and fails on it.
+The sign-off tool's function checks run on the revision's configuration (signoff/taveta_dmb-eco2.toml), with the four port-level cases as an extra bench (``--only lock,design,bench,mutants,coverage``). On the current RTL (run 20) the design, bench, coverage (100% of lines, 98.9% of branches) and mutant checks pass, with 27 of 30 and 18 of 20 mutants caught. The port-level benches cannot see the arbitration, which only moves records in time. Two survivors lie in lines copied from the base design (a load write enable held and a triangle store enable held, as in the base run). The two control survivors are the reset value of rotation_cycle, which only shifts the windows, and ``reset_aging`` checks the move at cycle 24 and fails on it, and the bank compare in one arbiter's priority chain held true. That arbiter can then read the word of a lane that asks at another bank, and a lane granted at its bank gets that word's data. Since the grants no longer come from the arbiters, only the data shows it, and no run of the sign-off benches catches it; a case with unequal pyramid words read at two banks in one cycle is still to be written.
 
 The project's four-state check (``tests/xprop/tb_xprop.v`` with Icarus) passes on the revision's RTL: in_ready, out_valid and cp_status are known in all 64 cycles after a 4-edge reset.
 
-Run 10 routed the revision to the end with the same 229 cells (Taveta-DMB runs, run 10). Its gate simulation, equivalence, frozen, scan and layout checks pass, and its sign-off failed on setup and slew. The worst setup slack at SS is -397.2 ps, from a lane's request_word through the aged-first select, the base priority chain and the grant into refusal_count, about 24 cell stages within about 60 um, so the depth of the logic and not the wire sets it. grant_stage1 has -311.4 ps and the bank addresses -20.6 to +138.5 ps from aged_first, against the trial's estimate of 210 ps and 152 ps, which did not time refusal_count. The 38 pins over the slew limit lie on one branch of the scan-enable tree beside the crossbar, 25 of them the SE pins of new flops, on a net whose slew the repair before the route did not see, and nothing repairs after the route. A repair trial on the routed revision (slew and setup repair without a route, Taveta-DMB runs, run 10) reached +0.3 ps at SS with 36 cells added and 49 resized, which would take the revision to about 314 counted changes if every resized cell is a base cell. If a repair round cannot close it within the 300-cell limit, the aging rule needs a structure with fewer levels, written first into this page and the model. Sign-off's bench may not read inside the design, so the revision's sign-off configuration runs the aging cases on the top-level bench, which checks every record and response through the ports, and the arbitration monitor of tests/eco2/tb_eco2.sv runs only in make eco2-directed.
-
-Run 11 added timing rounds to make eco2 (Taveta-DMB runs, run 11). Repair trials on the routed patch at setup margins of 0 to 25 ps changed 67 to 98 cells against the frozen database, where the patch left 71, so the round repairs setup to 15 ps (71 cells, as its trial did) and hold to 0 ps. It cleared the slew violations and came out of its route at -35.2 ps at SS (+219.4 ps at FF, hold +8.8 and +1.5 ps), with 300 cells changed (238 added, 30 removed, 32 resized, 9 of them moved by legalization). A second round with the same repair would need 11 more cells and stopped before its route, as it must.
-
-Run 12 made the second round a sizing round (Taveta-DMB runs, run 12). The worst path at SS runs through new cells of low drive and the slower threshold, such as two AND5x1 gates of the patch that take 116 ps together, whose size the first round had judged enough by its placement estimate. The second round holds every cell that the patch and the first round had not changed, resizes only the others, which costs nothing more against the budget, and reads the extraction again after each pass. It resized 29 cells (40 resizes, 19 to a larger size and 21 to the faster threshold), and 13 of them were moved by legalization beside their locked neighbours. Its final report reads +10.8 ps at SS and +219.4 ps at FF, with hold at +8.9 and +1.3 ps, and the revision still changes 300 cells. The aging structure is therefore unchanged, and its depth of about 24 stages leaves the revision with little margin at SS.
-
-Run 19 applied the patch to the fourth netlist freeze, the base with the decoder's batch-end repair (Taveta-DMB runs, run 19). The patch engine matched the new base netlist differently: 167 gates and 56 flops added, 56 cells removed, 81 gates on spares, 281 of the 300 cells counted before any timing round. Setup at SS is -742.3 ps into refusal_count[4], through 24 cells whose spares lie 12 to 41 um apart, and the 19 cells left cannot close it, so the first round was stopped. This revision is not yet built on the current freeze; a patch with fewer changed cells and shorter hops, or the structure with fewer levels named above, comes first.

@@ -150,3 +150,62 @@ Repair trials on the routed patch (``make -f flow/Makefile repair-trial TRIAL_BA
      - 310, over the limit
 
 The first round therefore works to 15 ps, as flow/eco.mk already had it, and repairs hold to 0 ps.
+
+``make -f flow/eco.mk eco-timing-rounds ECO_REVISION=eco2 ECO_FIRST_ROUND=1`` then ran the two rounds on eco2_patch (the first 22 min 3 s and 46.8 GB for its session, the second 16 min 16 s and 39.1 GB, each with about 12 more for its final report and GDS):
+
+.. code-block:: text
+
+   eco: eco2_patch changed 248 cells, 52 left for eco2_r1
+   [INFO RSZ-0038] Inserted 11 buffers in 5 nets.
+   eco setup pass 1: worst setup slack 16.3 ps as the repair times it
+   eco: the round changes 48 cells against the frozen database, 52 left by the patch
+   eco route: 185 changed nets, 0 unrouted, 0 open pins
+   eco route: all checks passed
+   final slow: worst setup slack -33.7 ps, setup TNS -87.8 ps, worst hold slack 9.1 ps
+   final fast: worst setup slack 201.4 ps, setup TNS 0.0 ps, worst hold slack 3.3 ps
+   eco: eco2_r1 changed 296 cells, 4 left for eco2_r2
+   eco: setup repair resizes only cells that the start changed, 91479 other cells held
+   eco setup pass 1: worst setup slack 21.0 ps with the extraction read again, target 10 ps, 0 12
+   eco: the round changes 0 cells against the frozen database, 4 left by the patch
+   eco route: 47 changed nets, 0 unrouted, 0 open pins
+   eco route: all checks passed
+   final slow: worst setup slack 14.2 ps, setup TNS 0.0 ps, worst hold slack 9.1 ps
+   final fast: worst setup slack 201.4 ps, setup TNS 0.0 ps, worst hold slack 3.2 ps
+   PASS budget: 296 changed cells of 300
+
+The first round lost 50 ps between its repair's estimate and its route, since 37 of its 48 cells are new buffers (11 for slew, 25 for setup, 1 for hold) whose nets the repair timed from their placement. Only lane 2's refusal_count[8] to [10] missed after it. The second round resized 12 cells of the patch and the first round, which costs nothing, and the extraction read after its pass agreed with the repair within 0.5 ps. The revision changes 296 cells: 239 added, 46 removed, 11 resized. Its worst path at SS after the second round:
+
+.. image:: images/run20_eco2_worst_path.png
+   :alt: worst setup path of eco2_r2
+
+Sign-off of eco2
+----------------
+
+``make handoff VARIANT=eco2 FINAL_VARIANT=eco2``, ``flow/frozen_except.py eco2 --write`` (46 removed cells, 7 moved, 56 added flops) and ``make views VARIANT=eco2`` wrote the views and the [frozen] list, and ``signoff run signoff/taveta_dmb-eco2.toml -j 8 --record`` ran at 9dab01a with them (31 min):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 248 s
+   PASS  frozen       7 of 7 items passed, 346 s
+   FAIL  routing      5 of 6 items passed, 1738 s
+           fail rules/Corner_Spacing/M2: 2 in .../routing/violations.txt: _050059_ and inst:u_lane_gen[0].u_lane.u_evaluator.aged_ring[7]$_DFF_P_ at 106.553 164.331 um, inst:u_bank_crossbar.refusal_count[10]$_SDFFE_PP0P_ and net10334 at 86.465 148.635 um
+   PASS  mutants      2 of 2 items passed, 1744 s
+   PASS  drc          3 of 3 items passed, 1784 s
+   SIGNOFF FAIL taveta_dmb-eco2 (not signed off): 29 passed; failed: routing; not applicable: antenna, levels, faults, record
+
+Setup is +14.2 ps at SS, +140.5 at TT and +197.0 at FF, hold +9.1, +6.2 and +3.2 ps; 239 cells added, 46 removed and 11 resized (7 of them moved by legalization); IR drop 2.54%; power 139.3 mW; mutants 90% (control 90%). ``make check-models VARIANT=eco2 FINAL_VARIANT=eco2`` passed at all three corners (largest difference +2.54 ps at SS), and ``make revision-checks REVISION=eco2`` passed: skew 74.9, 57.3 and 49.8 ps, 2,903 hold cells (so the last row of signoff/pending, eco2's hold buffers, left it), the scan chains equal to the base's with the new flops after their neighbours, and the final slack check.
+
+The two routing markers lie between a held wire and a new flop whose SDFH master has M2 obstructions. The patch route's own check reported corner spacing on changed nets as a type that untouched wiring also shows, and passed it. The route now releases held M2 wires that cross such a cell, but not those that end within spacing of its corner. The item stands in signoff/pending (taveta_dmb-eco2:routing:rules/Corner_Spacing/M2), and the next step is to release held M2 wires within the corner spacing of those cells, or to route the two nets again in a round of their own, and sign off again.
+
+Function
+--------
+
+``signoff run signoff/taveta_dmb-eco2.toml --only lock,design,bench,mutants,coverage`` on the last RTL (an --out of its own) passed: bench 16 of 16, coverage 100% of lines and 98.9% of branches, mutants 27 of 30 and 18 of 20. The control survivors are the reset value of rotation_cycle, which the port-level benches cannot see and the crossbar bench's ``reset_aging`` catches, and bank 5's arbiter bank compare held true in its priority chain. That one lets the bank read the word of a lane at another bank, and a lane granted at bank 5 then gets that word's data; since the grants no longer come from the arbiters, only the data shows it, and no case of the sign-off benches reads unequal pyramid words at two banks in one cycle with the lanes in that order. It is listed in the README and on the eco2 page, and a case for it is still to be written.
+
+Not run
+-------
+
+- ``make eco1`` and ``make eco2`` in one piece at the current commit. eco1's synthesis, patch and first round are run 19's; eco2's steps ran one after the other in this run, each with the make recipe of make eco2 (synthesis and patch, application, rounds).
+- ``make revisions``, ``make final`` and ``make signoff``.
+- The repair trial and placement-trial scripts of eco1's RSZ-0074 and of eco2's patches were run from a scratch folder and are not committed; the figures above are from their logs.

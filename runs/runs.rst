@@ -248,3 +248,14 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - 85,000 placed cells (own check-final)
      - 12,176 um2 of standard cells (sign-off)
      - r17_clock_slew
+   * - 20
+     - 90745a1 (base), eco/eco1 and eco/eco2 of 90f71c4
+     - eco1's second timing round on run 19's first; eco2's patch with new RTL and engine options, its route, two timing rounds; hand-off views and sign-off of each
+     - eco1 +20.6 and eco2 +14.2 (sign-off, SS)
+     - 0
+     - eco1 +8.4 and +4.2, eco2 +9.1 and +3.2 (sign-off, SS and FF)
+     - 0
+     - eco1 SIGNOFF PASS (29 checks), 144 cells of 300; eco2 SIGNOFF FAIL on routing alone (2 M2 corner-spacing markers beside new flops, pending), 296 cells of 300
+     - eco1 85,068 and eco2 85,193 placed cells (sign-off placement)
+     - eco1 12,188 and eco2 12,213 um2 of standard cells (sign-off)
+     - r18_revisions

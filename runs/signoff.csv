@@ -37,22 +37,22 @@ taveta_dmb-eco1,setup_slack_ns,0.020634
 taveta_dmb-eco1,synth_cells,73958
 taveta_dmb-eco1,timed_endpoints,61282
 taveta_dmb-eco1,wire_length_um,792127
-taveta_dmb-eco2,bench_cycles,10539
+taveta_dmb-eco2,bench_cycles,10541
 taveta_dmb-eco2,bench_node_rate_milli,969
 taveta_dmb-eco2,bench_node_rate_min_lane_milli,961
 taveta_dmb-eco2,bench_records_per_beat_milli,2816
 taveta_dmb-eco2,bench_steady_end_ns,3845
 taveta_dmb-eco2,bench_steady_start_ns,1162
-taveta_dmb-eco2,cell_area_um2,12366
+taveta_dmb-eco2,cell_area_um2,12213.1
 taveta_dmb-eco2,core_area_um2,49970.3
 taveta_dmb-eco2,die_area_um2,51160.1
 taveta_dmb-eco2,excepted_endpoints,4
 taveta_dmb-eco2,exceptions,8
-taveta_dmb-eco2,hold_slack_ns,0.001338
+taveta_dmb-eco2,hold_slack_ns,0.00322
 taveta_dmb-eco2,max_delays_ns,1.06667
 taveta_dmb-eco2,period_ns,1.06667
-taveta_dmb-eco2,power_mw,139.859
-taveta_dmb-eco2,setup_slack_ns,0.010815
-taveta_dmb-eco2,synth_cells,75427
-taveta_dmb-eco2,timed_endpoints,61482
-taveta_dmb-eco2,wire_length_um,778969
+taveta_dmb-eco2,power_mw,139.324
+taveta_dmb-eco2,setup_slack_ns,0.014167
+taveta_dmb-eco2,synth_cells,74033
+taveta_dmb-eco2,timed_endpoints,61490
+taveta_dmb-eco2,wire_length_um,791363

@@ -14,53 +14,61 @@ gds = "build/flow/results/asap7/taveta_dmb/eco2/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# printed by flow/frozen_except.py eco2: 30 removed cells, 15 moved cells, 56 added flops
+# printed by flow/frozen_except.py eco2: 46 removed cells, 7 moved cells, 56 added flops
 except = [
-  "_103456_",
-  "_103458_",
-  "_103530_",
-  "_103580_",
-  "_103583_",
-  "_103626_",
-  "_103629_",
-  "_103676_",
-  "_103677_",
-  "_103722_",
-  "_103761_",
-  "_103803_",
-  "_109061_",
-  "_109062_",
-  "_109063_",
-  "_109064_",
-  "_109065_",
-  "_109066_",
-  "_109067_",
-  "_109068_",
-  "_109069_",
-  "_109075_",
-  "_109168_",
-  "_109181_",
-  "_109182_",
-  "_109183_",
-  "_109184_",
-  "_109185_",
-  "_109186_",
-  "place10112",
-  "_103462_",
-  "_103463_",
-  "_103490_",
-  "_103534_",
-  "_103537_",
-  "_103613_",
-  "_103671_",
-  "_103679_",
-  "_103682_",
-  "_103724_",
-  "_103725_",
-  "_103764_",
-  "_103767_",
-  "_103807_",
-  "spare_bank_25_NOR2x1",
+  "_103950_",
+  "_103954_",
+  "_104023_",
+  "_104025_",
+  "_104121_",
+  "_104123_",
+  "_104168_",
+  "_104169_",
+  "_104175_",
+  "_104211_",
+  "_104213_",
+  "_104254_",
+  "_104299_",
+  "_104303_",
+  "_109639_",
+  "_109640_",
+  "_109641_",
+  "_109642_",
+  "_109643_",
+  "_109644_",
+  "_109645_",
+  "_109646_",
+  "_109647_",
+  "_109655_",
+  "_109656_",
+  "_109658_",
+  "_109659_",
+  "_109660_",
+  "_109661_",
+  "_109662_",
+  "_109663_",
+  "_109664_",
+  "_109667_",
+  "_109668_",
+  "_109669_",
+  "_109670_",
+  "_109671_",
+  "_109672_",
+  "_109675_",
+  "_109677_",
+  "_109678_",
+  "_109679_",
+  "_109788_",
+  "_109789_",
+  "_109791_",
+  "_109792_",
+  "_103955_",
+  "_104073_",
+  "_104219_",
+  "spare_bank_19_NAND3x1",
+  "spare_bank_20_NAND3x1",
+  "spare_bank_24_NOR2x1",
+  "spare_lane0_11_NOR2x1",
   "u_bank_crossbar.aged_first[0]$_SDFFE_PN1P_",
   "u_bank_crossbar.aged_first[1]$_SDFFE_PN1P_",
   "u_bank_crossbar.aged_first[2]$_SDFFE_PN1P_",

@@ -56,7 +56,8 @@ set_output_delay {*}$core -max 533 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # reset
-# rst_n is asynchronous and is released through dmb_reset_sync. Its wire to the
+# rst_n is unrelated to clk and is sampled on clk, for assertion and release, by
+# dmb_reset_sync, which has no asynchronous clear. Its wire to the
 # synchronizer is held to one clock period, and there is no hold relation to keep.
 set_max_delay 1066.67 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -46,7 +46,8 @@ set_output_delay {*}$tester -max 5000 $stream_outputs
 set_output_delay {*}$tester -min 0 $stream_outputs
 
 # reset
-# rst_n is asynchronous and still clears the synchronizer in this mode. Its wire
-# is held to one core clock period, as in functional mode, with no hold relation.
+# rst_n is sampled on clk by dmb_reset_sync, which has no asynchronous clear; in
+# this mode test_mode holds the synchronizer's output inactive. Its wire is held
+# to one core clock period, as in functional mode, with no hold relation.
 set_max_delay 1066.67 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
