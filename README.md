@@ -17,7 +17,7 @@ The picture is the stock final database of run 7b, from the flow's final report 
 Open:
 
 - taveta_dmb-eco2 is not signed off. Its routing check finds two M2 corner-spacing markers, each between a held wire and a new flop (aged_ring[7] of lane 0 and refusal_count[10]), whose masters have M2 obstructions. The patch route releases held M2 wires that cross such a flop, not those that end within spacing of its corner. The fix is to release those too, or to reroute the two nets in a round of their own, and then sign off again.
-- Neither late change has been rebuilt by one `make eco1` or `make eco2` at the current commit: eco1's first round is run 19's, and eco2's steps ran one at a time in run 20 (see the table). `make revisions` (about six hours by the steps of runs 19 and 20) would rebuild both and sign them off.
+- Neither late change has been rebuilt by one `make eco1` or `make eco2` at the current commit: eco1's first round is run 19's, and eco2's steps ran one at a time in run 20 (see the table). `make revisions` (about six hours by the steps of runs 19 and 20) would rebuild both and run their sign-off.
 - taveta_dmb-eco2 uses 296 of its 300 cells and keeps +14.2 ps of setup at SS by the flow's final report. Its worst path runs from a request flop through the aging mask and a base arbiter's priority chain, which the patch engine reuses for the grants, into lane 2's refusal_count.
 - A mutant of eco2 survives that the benches should catch: an arbiter's bank compare held true lets a bank read the word of a lane at another bank, and since the grants no longer come from the arbiters only the data read shows it. A case with unequal pyramid words read at two banks in one cycle is still to be written (Taveta-DMB arbitration aging revision, Verification).
 - `make signoff` has not run in one piece, and `make final` at the current commit (three rounds) has not run in one piece either: run 19's database is run 18's second round, built by a make of 90745a1 whose stock flow and first two rounds are those of the current commit, with the third round run on it at cf5ba07. Its sign-off run reads the committed views, so on a database that differs from the last recorded one it fails `rebuilt` until the new views are committed; runs 18 and 19 therefore committed the views and the checksum and ran the rest of the recipe with `make -o final signoff`.
