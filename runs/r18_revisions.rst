@@ -196,7 +196,7 @@ Sign-off of eco2
 
 Setup is +14.2 ps at SS, +140.5 at TT and +197.0 at FF, hold +9.1, +6.2 and +3.2 ps; 239 cells added, 46 removed and 11 resized (7 of them moved by legalization); IR drop 2.54%; power 139.3 mW; mutants 90% (control 90%). ``make check-models VARIANT=eco2 FINAL_VARIANT=eco2`` passed at all three corners (largest difference +2.54 ps at SS), and ``make revision-checks REVISION=eco2`` passed: skew 74.9, 57.3 and 49.8 ps, 2,903 hold cells (so the last row of signoff/pending, eco2's hold buffers, left it), the scan chains equal to the base's with the new flops after their neighbours, and the final slack check.
 
-The two routing markers lie between a held wire and a new flop whose SDFH master has M2 obstructions. The patch route's own check reported corner spacing on changed nets as a type that untouched wiring also shows, and passed it. The route now releases held M2 wires that cross such a cell, but not those that end within spacing of its corner. The item stands in signoff/pending (taveta_dmb-eco2:routing:rules/Corner_Spacing/M2), and the next step is to release held M2 wires within the corner spacing of those cells, or to route the two nets again in a round of their own, and sign off again.
+The two routing markers lie between a held wire and a new flop whose SDFH master has M2 obstructions. The patch route's own check reported corner spacing on changed nets as a type that untouched wiring also shows, and passed it. The route now releases held M2 wires that cross such a cell, but not those that end within spacing of its corner. The item stands in signoff/pending (taveta_dmb-eco2:routing:rules/Corner_Spacing/M2), and the next step is to release held M2 wires within the corner spacing of those cells, or to route the two nets again in a round of their own, and sign off again. With the row in place, ``signoff run signoff/taveta_dmb-eco2.toml --only routing`` (an --out of its own) ends ``open: routing``, so a full run would end SIGNOFF OPEN.
 
 Function
 --------
