@@ -855,33 +855,42 @@ if { ![env_var_equals ECO_ROUTE_CHECK 1] } {
   # released as well, when ECO_ROUTE_CELLS names the cells.
   # With ECO_ROUTE_M2_CELLS set, a held M2 wire anywhere over a new or moved
   # cell whose master has M2 obstructions is released too: eco2's new scan
-  # flops left four such shorts in run 20, which the final check failed.
+  # flops left four such shorts in run 20, which the final check failed. The
+  # cell's box then reaches out by the M2 end-of-line keepout (31 nm) along
+  # the track and by the M2 corner spacing (20 nm) across it, since in run 20
+  # two held wires that ended at the edge of a new flop, 16 nm from its M2
+  # obstruction, broke the corner spacing in sign-off's check.
   set on_cells [dict size $blocking]
   set crossing 0
   if { [env_var_exists_and_non_empty ECO_ROUTE_CELLS] } {
     set pin_boxes [dict create]
+    set along [$block micronsToDbu 0.031]
+    set across [$block micronsToDbu 0.020]
     dict for {cell_name cell} $changed_cells {
-      set rects {}
+      set boxes {}
       foreach iterm [$cell getITerms] {
         if { [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND} } {
           continue
         }
         foreach geometry [$iterm getGeometries] {
-          lappend rects [lindex $geometry 1]
+          set rect [lindex $geometry 1]
+          lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
         }
       }
       if { [env_var_equals ECO_ROUTE_M2_CELLS 1] } {
         foreach obstruction [[$cell getMaster] getObstructions] {
           if { [$obstruction getTechLayer] ne "NULL" && [[$obstruction getTechLayer] getName] eq "M2" } {
-            lappend rects [$cell getBBox]
+            set rect [$cell getBBox]
+            lappend boxes [list [expr { [$rect xMin] - $along }] [expr { [$rect yMin] - $across }] \
+              [expr { [$rect xMax] + $along }] [expr { [$rect yMax] + $across }]]
             break
           }
         }
       }
-      foreach rect $rects {
-        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-        for { set bx [expr { [$rect xMin] / $bucket }] } { $bx <= [$rect xMax] / $bucket } { incr bx } {
-          for { set by [expr { [$rect yMin] / $bucket }] } { $by <= [$rect yMax] / $bucket } { incr by } {
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        for { set bx [expr { max(0, $x1) / $bucket }] } { $bx <= $x2 / $bucket } { incr bx } {
+          for { set by [expr { max(0, $y1) / $bucket }] } { $by <= $y2 / $bucket } { incr by } {
             dict lappend pin_boxes $bx,$by $box
           }
         }
