@@ -524,6 +524,7 @@ ECO2_PORT_RUNS = in_step:+test=../eco2/cases/in_step%+require=token_win,emit_ref
   second_review:+test=../eco2/cases/second_review%+won=5:341%+require=won \
   contention:+test=../eco2/cases/contention%+require=aged_contest,load_aged,reset_aged
 ECO2_WRITER_RUN = writer_rate:+test=../eco2/cases/writer_rate%+min_lane_share=850
+ECO2_WORD_RUNS = unequal_words:+test=../eco2/cases/unequal_words
 ECO2_CROSSBAR_RUNS = eight_refusals three_lanes load_write equal_word reset_aging
 
 .PHONY: eco2-model eco2-cases eco2-check-cases eco2-bench eco2-directed eco2-directed-base eco2-writer-bad eco2-trial
@@ -576,19 +577,20 @@ eco2-bench: $(ECO2_BUILD)/eco/tb_taveta_dmb
 
 eco2-directed: $(ECO2_BUILD)/eco/tb_eco2 $(ECO2_BUILD)/eco/tb_eco2_crossbar
 	failed=""; \
-	$(call ECO2_RUN,$(ECO2_BUILD)/eco/tb_eco2,$(ECO2_BUILD)/eco,$(ECO2_PORT_RUNS) $(ECO2_WRITER_RUN)); \
+	$(call ECO2_RUN,$(ECO2_BUILD)/eco/tb_eco2,$(ECO2_BUILD)/eco,$(ECO2_PORT_RUNS) $(ECO2_WRITER_RUN) $(ECO2_WORD_RUNS)); \
 	$(call ECO2_RUN,$(ECO2_BUILD)/eco/tb_eco2_crossbar,$(ECO2_BUILD)/eco,$(foreach run,$(ECO2_CROSSBAR_RUNS),$(run):+test=$(run))); \
 	test -z "$$failed"
 
 # on the base RTL every directed run of the aging must fail, the monitor's runs
-# with every mismatch counted, and the writer run must pass without the aging checks
+# with every mismatch counted, and the writer and word runs must pass without the
+# aging checks
 eco2-directed-base: $(ECO2_BUILD)/base/tb_eco2 $(ECO2_BUILD)/base/tb_eco2_crossbar
 	failed=""; \
 	$(call ECO2_RUN,$(ECO2_BUILD)/base/tb_eco2,$(ECO2_BUILD)/base,$(subst %+require,%+observe%+require,$(ECO2_PORT_RUNS))); \
 	$(call ECO2_RUN,$(ECO2_BUILD)/base/tb_eco2_crossbar,$(ECO2_BUILD)/base,$(foreach run,$(ECO2_CROSSBAR_RUNS),$(run):+test=$(run))); \
 	expected="$(foreach run,$(ECO2_PORT_RUNS),$(firstword $(subst :, ,$(run)))) $(ECO2_CROSSBAR_RUNS)"; \
 	test "$$(echo $$failed)" = "$$(echo $$expected)" || { echo "base runs failed: $$failed, expected: $$expected"; exit 1; }; \
-	failed=""; $(call ECO2_RUN,$(ECO2_BUILD)/base/tb_eco2,$(ECO2_BUILD)/base,$(ECO2_WRITER_RUN)%+skip_arbitration); \
+	failed=""; $(call ECO2_RUN,$(ECO2_BUILD)/base/tb_eco2,$(ECO2_BUILD)/base,$(addsuffix %+skip_arbitration,$(ECO2_WRITER_RUN) $(ECO2_WORD_RUNS))); \
 	test -z "$$failed"
 
 # the staging writer of bank 1 with its round-robin pointer held still must fail the writer run

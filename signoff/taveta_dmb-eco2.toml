@@ -142,6 +142,7 @@ plusargs = [
   "+test=../eco2/cases/second_review",
   "+test=../eco2/cases/contention",
   "+test=../eco2/cases/writer_rate",
+  "+test=../eco2/cases/unequal_words",
 ]
 
 [[macro]]

@@ -34,6 +34,8 @@ SPINE_SLOT = 0
 WRITER_TRIANGLES = 330
 WRITER_WINDOW = 1500
 
+UNEQUAL_TRIANGLES = 90
+
 
 def spine_slot(case, slot, path):
     """Every word narrow except along path, where the child on the path spreads."""
@@ -189,11 +191,51 @@ def case_writer_rate():
     return case
 
 
+def numbered_word(number):
+    """Bounds that give the global word number in every child, so no two words share a child bound."""
+    return dmb.bound_word([(-1 - (number & 0x7F), (number >> 7) + 16 * child) for child in range(4)])
+
+
+def corner_triangle(rng, tile_x, tile_y, size):
+    """A right triangle whose legs cross the tile corner, so its nodes refine along two edges."""
+    x = tile_x * TILE_PX - rng.uniform(0.2, 0.8) * size
+    y = tile_y * TILE_PX - rng.uniform(0.2, 0.8) * size
+    return [(x * SUB, y * SUB), ((x + size) * SUB, y * SUB), (x * SUB, (y + size) * SUB)]
+
+
+def case_unequal_words():
+    """Refined nodes in every lane at once, over words that all differ, so a word read at a wrong index shows."""
+    rng = random.Random(2105)
+    case = base.CaseFile("unequal_words", 30000)
+    case.out_ready(base.OUT_HIGH)
+    words = [numbered_word(number) for number in range(dmb.SLOTS * dmb.WORDS)]
+    for child in range(4):
+        assert len({dmb.field(word, 16 * child, 16) for word in words}) == len(words), "two words share a child bound"
+    for slot in range(dmb.SLOTS):
+        case.load_slot(slot, words[slot * dmb.WORDS:(slot + 1) * dmb.WORDS], (-1, 1))
+    case.config(60, 34)
+    case.quiet()
+
+    # with no direction the bounds move no box, so they reach the records unchanged
+    for index in range(UNEQUAL_TRIANGLES):
+        slot = index % dmb.SLOTS
+        while True:
+            vertices = corner_triangle(rng, rng.randint(2, 58), rng.randint(2, 32), rng.uniform(4, 16))
+            if 30 <= case.passes_of(vertices, (0, 0), slot) <= 120:
+                break
+        case.triangle(vertices, (0, 0), slot, listed=False)
+    case.statistics()
+    case.close_batch()
+    case.end()
+    return case
+
+
 CASES = {
     "in_step": case_in_step,
     "second_review": case_second_review,
     "contention": case_contention,
     "writer_rate": case_writer_rate,
+    "unequal_words": case_unequal_words,
 }
 
 
