@@ -137,7 +137,7 @@ The revision's RTL lies in eco/eco2 and its design file in eco/eco2/design.json,
 
 That is 56 flops at three lanes, all on the ungated clock. aged_ring has no reset. Every context passes stage 9 before a reset's first token is taken in stage 0, and a context without a token clears its bit there, so every aged bit is clear when its context first asks after a reset, as the reset rule requires. A token is taken 4 cycles after a reset at the earliest, and the ring needs 3. The directed run reset_aging drives request_aged directly and does not test this. The contention run, with three resets while requests are aged, gives the same log as the revision with the reset did. Every register of the base design keeps its name. The changed fan-in cones are those of grant_stage1 and of the address pins of the eight pyramid banks, besides the new registers, and the lane order reaches every bank from the crossbar.
 
-The arbiters keep the base request decode and priority chain for the bank address and feed the decode with the unbeaten requests. The grants are made in the crossbar from the unbeaten requests and the word compares between lanes, so they do not wait for the chains. Kit buffers (BUFx2) on the masked requests and on the grant_stage1 input hold those nets through synthesis, so that the patch engine finds them in the base netlist and rewires them instead of copying the arbiters. On the fourth netlist freeze the engine adds 145 gates and the 56 flops and removes 46 gates, and 73 gates take a spare, 14 of them base gates that the patch leaves without loads (``--spare-swept``). The patched netlist equals the revision on every endpoint in simulation and by the yosys-abc equivalence check. The engine reuses the base arbiters' chains and word compares wherever they give a grant once the requests are rewired, so the worst path at SS runs from a request flop through the aging mask (5 cells) and 11 cells of a base chain into lane 2's refusal_count, within about 30 um of the bank channel. The patch's route releases the held M2 wires over the new flops, whose masters have M2 obstructions (ECO_ROUTE_M2_CELLS). With its hold repair it changes 248 cells, and setup at SS is -404.2 ps. The first timing round repairs slew, setup to 15 ps and hold within the 52 cells left, adds 37 buffers and resizes 11 cells (296 in all), and comes out of its route at -33.7 ps. The second resizes only cells that the patch and the first round changed, which costs nothing more, and reads the extraction again after each pass; it resizes 12 cells, and its final report reads +14.2 ps at SS and +201.4 ps at FF, with hold at +9.1 and +3.2 ps. The revision changes 296 cells against the frozen database (239 added, 46 removed, 11 resized), 4 within the limit. Its sign-off passes every check but routing, which finds two M2 corner-spacing markers between held wires and new flops (aged_ring[7] of lane 0, refusal_count[10]); the patch route releases held M2 wires that cross a new flop, not those that end within spacing of its corner, so the revision is not yet signed off (Taveta-DMB runs, run 20).
+The arbiters keep the base request decode and priority chain for the bank address and feed the decode with the unbeaten requests. The grants are made in the crossbar from the unbeaten requests and the word compares between lanes, so they do not wait for the chains. Kit buffers (BUFx2) on the masked requests and on the grant_stage1 input hold those nets through synthesis, so that the patch engine finds them in the base netlist and rewires them instead of copying the arbiters. On the fourth netlist freeze the engine adds 145 gates and the 56 flops and removes 46 gates, and 73 gates take a spare, 14 of them base gates that the patch leaves without loads (``--spare-swept``). The patched netlist equals the revision on every endpoint in simulation and by the yosys-abc equivalence check. The engine reuses the base arbiters' chains and word compares wherever they give a grant once the requests are rewired, so the worst path at SS runs from a request flop through the aging mask (5 cells) and 11 cells of a base chain into lane 2's refusal_count, within about 30 um of the bank channel. The patch's route releases the held M2 wires over each new flop, whose master has M2 obstructions, and those that end within the M2 end-of-line keepout (31 nm) of it along the track or within the corner spacing (20 nm) across it (ECO_ROUTE_M2_CELLS). A held wire that ends at the flop's edge lies 16 nm from the obstruction's corner, within that spacing. With its hold repair the patch changes 248 cells, and setup at SS is -419.5 ps. The first timing round repairs slew, setup to 15 ps and hold within the 52 cells left, adds 37 buffers (11 for slew, 25 for setup, 1 for hold) and resizes 22 cells (296 in all), and comes out of its route at -34.5 ps. The second resizes only cells that the patch and the first round changed, which costs nothing more, and reads the extraction again after each pass. It resizes 13 cells, and its final report reads +23.5 ps at SS and +201.5 ps at FF, with hold at +8.9 and +3.3 ps. The worst path at SS ends at lane 2's refusal_count[8]. The revision changes 296 cells against the frozen database (239 added, 46 removed, 11 resized), 4 within the limit, and its sign-off passes every check (Taveta-DMB runs, run 21).
 
 The new logic was mapped piece by piece with the flow's Liberty and cell exclusions: 9 cells for the winner of each bank, 115 cells for the lane counts, rotation and lane order with their 20 flops, and 31 cells for the aged bits of each lane. That is about 280 cells at three lanes, near the 300-cell limit of a late change. A full synthesis of the revision gives 75,787 cells against 73,669 for the base with the same settings, and a synthesis of the bank crossbar alone gives 208 cells for each arbiter against 160, because ABC maps the whole arbiter again. The ECO script must therefore insert the winner at the selects of the existing priority chain and must not copy whole cones. Hold buffers on the scan links of the new flops count towards the limit and are not in this estimate.
 
@@ -212,6 +212,9 @@ Two testbenches are written from this page. ``tests/eco2/tb_eco2.sv`` instantiat
    * - ``writer_rate``
      - 330 triangles on tile corners whose dense branch ends in 16 level-5 nodes of 2 x 2 tiles, in every lane, with the pass counts sampled over a window once the stores are full
      - the lowest lane's pass rate at least 85% of the lane average, and the arbitration
+   * - ``unequal_words``
+     - all six slots loaded with words that differ in every child bound, then 90 triangles without direction whose legs cross a tile corner, 30 to 120 passes each, over the slots in turn
+     - every record, so that a word read at another index than the granted request's shows in the children's bounds, and the arbitration
    * - ``eight_refusals``
      - crossbar: lane 2 refused by lane 0 at bank 5 in 8 cycles, twice, then 7 refusals and a gap, then 8 refusals and a cycle without a request
      - lane 2 granted at the ninth request, not after the gap, and still aged after the idle cycle
@@ -228,7 +231,7 @@ Two testbenches are written from this page. ``tests/eco2/tb_eco2.sv`` instantiat
      - crossbar: a lane aged by its count and an aged contest with the rotation at lane 1, a reset with the lane aged again, then requests in cycles 0, 1, 23 and 24 after the reset
      - after the reset the lane is fresh, and the rotation starts at lane 0 and moves on at cycle 24
 
-Results with Verilator 5.046 at three lanes and 1.0667 ns. ``make eco2-bench`` runs the twelve base runs with the base testbench on the revision, ``make eco2-directed`` the directed runs, ``make eco2-directed-base`` the same runs on the base RTL, where every run of the aging must fail, and ``make eco2-writer-bad`` the writer run with the round-robin pointer of staging bank 1's writer held still.
+Results with Verilator 5.046 at three lanes and 1.0667 ns. ``make eco2-bench`` runs the twelve base runs with the base testbench on the revision, ``make eco2-directed`` the directed runs, ``make eco2-directed-base`` the same runs on the base RTL, where every run of the aging must fail and ``writer_rate`` and ``unequal_words`` must pass without the arbitration check, and ``make eco2-writer-bad`` the writer run with the round-robin pointer of staging bank 1's writer held still.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +254,9 @@ Results with Verilator 5.046 at three lanes and 1.0667 ns. ``make eco2-bench`` r
    * - ``writer_rate``
      - pass, lowest lane 589 passes per 1000 cycles, 98.6% of the average
      - pass without the arbitration check, 596 per 1000 cycles
+   * - ``unequal_words``
+     - pass, longest wait 1 pass
+     - pass without the arbitration check
    * - ``eight_refusals``
      - pass
      - fail: lane 0 served at the ninth request
@@ -303,7 +309,7 @@ Twelve hand-made mutants of the aging logic were built and run on the directed r
    * - equal words not shared
      - every run under the arbitration check, and ``equal_word``
 
-The sign-off tool's function checks run on the revision's configuration (signoff/taveta_dmb-eco2.toml), with the four port-level cases as an extra bench (``--only lock,design,bench,mutants,coverage``). On the current RTL (run 20) the design, bench, coverage (100% of lines, 98.9% of branches) and mutant checks pass, with 27 of 30 and 18 of 20 mutants caught. The port-level benches cannot see the arbitration, which only moves records in time. Two survivors lie in lines copied from the base design (a load write enable held and a triangle store enable held, as in the base run). The two control survivors are the reset value of rotation_cycle, which only shifts the windows, and ``reset_aging`` checks the move at cycle 24 and fails on it, and the bank compare in one arbiter's priority chain held true. That arbiter can then read the word of a lane that asks at another bank, and a lane granted at its bank gets that word's data. Since the grants no longer come from the arbiters, only the data shows it, and no run of the sign-off benches catches it; a case with unequal pyramid words read at two banks in one cycle is still to be written.
+The sign-off tool runs the design, bench, coverage and mutant checks on the revision's configuration (signoff/taveta_dmb-eco2.toml), with the five port-level cases as an extra bench. In run 21 they pass, with 100% of lines and 98.9% of branches covered, and 27 of 30 and 18 of 20 mutants caught. The port-level benches cannot see the arbitration, which only moves records in time. Three survivors lie in base lines or in lines copied from the base design, and are those of the base run (Taveta-DMB verification, the node fetch's part-select, a bank's write-data clock gate held enabled and a lane's triangle store enable held high). Two control survivors are the revision's own. The reset value of rotation_cycle only shifts the rotation windows, which no port shows, and ``reset_aging`` checks the move at cycle 24 and fails on it. The other is lane 2's bank compare in bank 5's priority chain held true. Lane 2 comes last in the chain, so the mutated term acts only when no other lane asks at that bank, and then it adds a read of the bank that no lane is granted. The revision's outputs stayed the same cycle for cycle on ``in_step``, ``second_review``, ``contention``, ``writer_rate``, ``unequal_words``, ``packer_rate`` and ``same_block`` with it, which is a simulation and not a proof. The same compare held true for lane 0 or lane 1, at any of the eight banks, hands a granted lane the word of another lane's index, and ``unequal_words`` fails on each of those 16 mutants, as do ``contention`` and ``in_step`` at bank 5.
 
 The project's four-state check (``tests/xprop/tb_xprop.v`` with Icarus) passes on the revision's RTL: in_ready, out_valid and cp_status are known in all 64 cycles after a 4-edge reset.
 

@@ -549,6 +549,6 @@ Open points
    * - constraints
      - Both SDC views source the sign-off helper that provides at_mean_arrival, so a chip flow that reads them needs that helper or the budgets written against its own clock.
    * - late changes
-     - The early emit and arbitration aging revisions get their own views from ``make handoff VARIANT=eco1`` and ``VARIANT=eco2`` on their databases, committed under views/eco1 and views/eco2. Both are built on run 19's freeze (Taveta-DMB runs, run 20), so their outline, pins and scan ports are the base's. eco1 adds 4 flops to scan chain 7 and eco2 adds 56 flops to chains 6 to 9 and 12, each after the nearest scan flop on its own clock leaf, so those chains are longer than the base's. Setup at SS is +20.6 ps for eco1 and +14.2 ps for eco2, and hold at FF +4.2 and +3.2 ps. eco1 is signed off. eco2 is not: its routing has two M2 corner-spacing markers beside new flops, listed in signoff/pending, and its database will change where they are mended.
+     - The early emit and arbitration aging revisions get their own views from ``make handoff VARIANT=eco1`` and ``VARIANT=eco2`` on their databases, committed under views/eco1 and views/eco2. Both are built on run 19's freeze (Taveta-DMB runs, runs 20 and 21), so their outline, pins and scan ports are the base's. eco1 adds 4 flops to scan chain 7 and eco2 adds 56 flops to chains 6 to 9 and 12, each after the nearest scan flop on its own clock leaf, so those chains are longer than the base's. Setup at SS is +20.6 ps for eco1 and +23.5 ps for eco2, and hold at FF +4.2 and +3.3 ps. Both are signed off.
    * - release
      - Release 1.0 (Taveta-DMB runs, run 15) is the base and both revisions as rebuilt from a clean checkout in runs 13 to 15, each ending SIGNOFF PASS under ``signoff run --release``. Its decoder lets a packet behind a batch end act before the batch end's marker has been sent (cp_status bit 2, load_wait, the counters and loads), and it misses the hold-buffer bar of the closure (5,701 hold buffers against 4,000). A chip that takes release 1.0 must not rely on the done pulse as a fence for the packets behind a batch end.

@@ -109,7 +109,7 @@ ECO_SIZE_ONLY ?= $(ECO_SIZE_ONLY_$(ECO_ROUND_TO))
 # stand. eco1's patch fits the budget without them and keeps the patch that
 # its rounds were built on.
 ECO_DIFF_ARGS_eco2 = --spare-swept
-# eco2's route releases the held M2 wires over its new flops (flow/eco_route.tcl)
+# eco2's route releases the held M2 wires over and beside its new flops (flow/eco_route.tcl)
 ECO_ROUTE_M2_CELLS_eco2 = 1
 # eco2's repairs run on one thread, as its trials did
 ECO_REPAIR_THREADS_eco2 = 1

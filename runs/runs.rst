@@ -259,3 +259,14 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - eco1 85,068 and eco2 85,193 placed cells (sign-off placement)
      - eco1 12,188 and eco2 12,213 um2 of standard cells (sign-off)
      - r18_revisions
+   * - 21
+     - 90745a1 (base), eco/eco2 of 90f71c4, flow of 40c87ba
+     - one make eco2 with the ECO route releasing the held M2 wires that end within spacing of a new flop; hand-off views, sign-off
+     - +23.5 (sign-off, SS)
+     - 0
+     - +8.9 and +3.3 (sign-off, SS and FF)
+     - 0
+     - eco2 SIGNOFF PASS (30 checks), 296 cells of 300
+     - 85,193 placed cells (own check-final)
+     - 12,213 um2 of standard cells (sign-off)
+     - r19_eco2_route

@@ -48,11 +48,11 @@ taveta_dmb-eco2,core_area_um2,49970.3
 taveta_dmb-eco2,die_area_um2,51160.1
 taveta_dmb-eco2,excepted_endpoints,4
 taveta_dmb-eco2,exceptions,8
-taveta_dmb-eco2,hold_slack_ns,0.00322
+taveta_dmb-eco2,hold_slack_ns,0.003293
 taveta_dmb-eco2,max_delays_ns,1.06667
 taveta_dmb-eco2,period_ns,1.06667
-taveta_dmb-eco2,power_mw,139.324
-taveta_dmb-eco2,setup_slack_ns,0.014167
+taveta_dmb-eco2,power_mw,139.323
+taveta_dmb-eco2,setup_slack_ns,0.023543
 taveta_dmb-eco2,synth_cells,74033
 taveta_dmb-eco2,timed_endpoints,61490
-taveta_dmb-eco2,wire_length_um,791363
+taveta_dmb-eco2,wire_length_um,791347

@@ -14,7 +14,7 @@ gds = "build/flow/results/asap7/taveta_dmb/eco2/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/taveta_dmb/base_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# printed by flow/frozen_except.py eco2: 46 removed cells, 7 moved cells, 56 added flops
+# printed by flow/frozen_except.py eco2: 46 removed cells, 8 moved cells, 56 added flops
 except = [
   "_103950_",
   "_103954_",
@@ -66,6 +66,7 @@ except = [
   "_104073_",
   "_104219_",
   "spare_bank_19_NAND3x1",
+  "spare_bank_20_INVx2",
   "spare_bank_20_NAND3x1",
   "spare_bank_24_NOR2x1",
   "spare_lane0_11_NOR2x1",

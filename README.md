@@ -6,27 +6,26 @@ Taveta-DMB is the displacement micro-map binner of a mobile GPU's tiler. It take
 
 The picture is the stock final database of run 7b, from the flow's final report ([runs/r05_closure.rst](runs/r05_closure.rst), which also has the congestion map).
 
-**Status: the base, rebuilt with the decoder's batch-end repair, ends SIGNOFF PASS (run 19), and taveta_dmb-eco1, rebuilt on it, ends SIGNOFF PASS (run 20). taveta_dmb-eco2, rebuilt on it, is not signed off: its sign-off fails the routing check alone, on two M2 corner-spacing markers beside new flops, which stand in signoff/pending.** The repair (commits 6002ac0 and 90745a1) holds every packet behind a batch end until the batch end's marker has left the output port, holds the batch end until its records have left, and keeps load_wait low for a load behind it (Taveta-DMB interface, Order and concurrency). Run 18 rebuilt the base from a fresh clone with it ([Run 18: the decoder's batch-end repair, and the base rebuilt with it](runs/r16_batch_end_repair.rst)); its database missed the clock slew limit on 20 clock pins, and run 19 mended them with a third ECO round that gives such pins a clock buffer of their own ([Run 19: clock buffers for far clock pins, and the base signed off](runs/r17_clock_slew.rst)). Run 20 rebuilt both late changes on that freeze; for eco2 it changed the arbitration RTL so that the grants no longer wait for the arbiters' priority chains, let the patch engine use the gates that the patch leaves without loads as spares, and made the ECO route release held wires over the new flops ([Run 20: the late changes rebuilt on the fourth freeze](runs/r18_revisions.rst)). Release 1.0 (tag v1.0) is older: in it a packet behind a batch end can act before the marker has been sent, and its pins are run 9's.
+**Status: the base, rebuilt with the decoder's batch-end repair, ends SIGNOFF PASS (run 19), and taveta_dmb-eco1, rebuilt on it, ends SIGNOFF PASS (run 20). taveta_dmb-eco2, rebuilt on it by one `make eco2`, ends SIGNOFF PASS (run 21).** The repair (commits 6002ac0 and 90745a1) holds every packet behind a batch end until the batch end's marker has left the output port, holds the batch end until its records have left, and keeps load_wait low for a load behind it (Taveta-DMB interface, Order and concurrency). Run 18 rebuilt the base from a fresh clone with it ([Run 18: the decoder's batch-end repair, and the base rebuilt with it](runs/r16_batch_end_repair.rst)); its database missed the clock slew limit on 20 clock pins, and run 19 mended them with a third ECO round that gives such pins a clock buffer of their own ([Run 19: clock buffers for far clock pins, and the base signed off](runs/r17_clock_slew.rst)). Run 20 rebuilt both late changes on that freeze; for eco2 it changed the arbitration RTL so that the grants no longer wait for the arbiters' priority chains, let the patch engine use the gates that the patch leaves without loads as spares, and made the ECO route release held wires over the new flops ([Run 20: the late changes rebuilt on the fourth freeze](runs/r18_revisions.rst)). Run 21 also released the held M2 wires that end within spacing of a new flop, rebuilt eco2 in one piece and signed it off ([Run 21: eco2's route beside its new flops, and eco2 signed off](runs/r19_eco2_route.rst)). Release 1.0 (tag v1.0) is older: in it a packet behind a batch end can act before the marker has been sent, and its pins are run 9's.
 
 | Level | Final database | Rebuilt from a clean checkout by | Time and peak memory | signoff run | Run and commit |
 |---|---|---|---|---|---|
 | base | base_eco after three ECO rounds, the fourth netlist freeze (run 19) | `make signoff`; not run in one piece at the current commit: run 18 ran the stock flow and the first two rounds from a fresh clone at 90745a1, run 19 the third round at cf5ba07 in that clone, and the rest of the recipe by `make -o final signoff` after committing the views (see Open) | 3 h 8 min to the second round, 25 min for the third, 31 min for hand-off and sign-off; 43.8 GB used on the machine at most (run 18), 42.2 GB in the third round's process | SIGNOFF PASS, 28 checks | [run 19](runs/r17_clock_slew.rst), sign-off at cc6911b |
 | taveta_dmb-eco1 | eco1_r2 after the patch and two timing rounds, on run 19's freeze | `make eco1`, then `make handoff VARIANT=eco1 FINAL_VARIANT=eco1`; not run in one piece: run 19 ran the synthesis, the patch and the first round, run 20 the second round from the first (`make -f flow/eco.mk eco-timing-rounds ECO_REVISION=eco1 ECO_FIRST_ROUND=2`) | 26 min and 43.8 GB for the second round, 29 min for sign-off | SIGNOFF PASS, 29 checks | [run 20](runs/r18_revisions.rst), sign-off at 90f71c4 with the views and [frozen] list of d4d7366 |
-| taveta_dmb-eco2 | eco2_r2 after the patch and two timing rounds, on run 19's freeze | `make eco2`, then `make handoff VARIANT=eco2 FINAL_VARIANT=eco2`; not run in one piece: run 20 ran the synthesis and the patch, then the patch's application and route, then the two rounds (`make -f flow/eco.mk eco-timing-rounds ECO_REVISION=eco2 ECO_FIRST_ROUND=1`), each step of make eco2 in turn | 38 min and 46.5 GB for the patch's route, 34 min and 46.8 GB for the first round, 28 min for the second, 30 min for sign-off | SIGNOFF FAIL on routing alone (2 M2 corner-spacing markers, pending), 29 checks pass | [run 20](runs/r18_revisions.rst), sign-off at 9dab01a with the views and [frozen] list committed after it |
+| taveta_dmb-eco2 | eco2_r2 after the patch and two timing rounds, on run 19's freeze | `make eco2`, then `make handoff VARIANT=eco2 FINAL_VARIANT=eco2`; run in one piece at 40c87ba (run 21) | 1 h 41 min and 46.8 GB for make eco2 (33 min for the patch's route, 19 min for the first round's, 16 min for the second's), 30 min for sign-off | SIGNOFF PASS, 30 checks | [run 21](runs/r19_eco2_route.rst), sign-off at 762e3ea with the views and [frozen] list committed after it |
 
 Open:
 
-- taveta_dmb-eco2 is not signed off. Its routing check finds two M2 corner-spacing markers, each between a held wire and a new flop (aged_ring[7] of lane 0 and refusal_count[10]), whose masters have M2 obstructions. The patch route releases held M2 wires that cross such a flop, not those that end within spacing of its corner. The fix is to release those too, or to reroute the two nets in a round of their own, and then sign off again.
-- Neither late change has been rebuilt by one `make eco1` or `make eco2` at the current commit: eco1's first round is run 19's, and eco2's steps ran one at a time in run 20 (see the table). `make revisions` (about six hours by the steps of runs 19 and 20) would rebuild both and run their sign-off.
-- taveta_dmb-eco2 uses 296 of its 300 cells and keeps +14.2 ps of setup at SS by the flow's final report. Its worst path runs from a request flop through the aging mask and a base arbiter's priority chain, which the patch engine reuses for the grants, into lane 2's refusal_count.
-- A mutant of eco2 survives that the benches should catch: an arbiter's bank compare held true lets a bank read the word of a lane at another bank, and since the grants no longer come from the arbiters only the data read shows it. A case with unequal pyramid words read at two banks in one cycle is still to be written (Taveta-DMB arbitration aging revision, Verification).
+- taveta_dmb-eco1 has not been rebuilt by one `make eco1` at the current commit: its first round is run 19's and its second run 20's (see the table). `make revisions` (about four and a half hours by the steps of runs 20 and 21) would rebuild both late changes and run their sign-off.
+- taveta_dmb-eco2 uses 296 of its 300 cells and keeps +23.5 ps of setup at SS. Its worst path runs from lane 0's request_word through the aging mask and a base arbiter's priority chain, which the patch engine reuses for the grants, into lane 2's refusal_count.
+- Two mutants of eco2's own logic survive its sign-off benches: the reset value of the rotation, which no port shows and the crossbar bench's reset_aging catches, and lane 2's bank compare in bank 5's arbiter held true, which only adds a read of the bank that no lane is granted. The second was judged by simulation, not proven equivalent (Taveta-DMB arbitration aging revision, Verification).
 - `make signoff` has not run in one piece, and `make final` at the current commit (three rounds) has not run in one piece either: run 19's database is run 18's second round, built by a make of 90745a1 whose stock flow and first two rounds are those of the current commit, with the third round run on it at cf5ba07. Its sign-off run reads the committed views, so on a database that differs from the last recorded one it fails `rebuilt` until the new views are committed; runs 18 and 19 therefore committed the views and the checksum and ran the rest of the recipe with `make -o final signoff`.
 - The base's hold slack at FF is +4.9 ps. The block has not been timed flat inside a chip, where hold inside a block can read a few ps worse than in the block alone.
 - Every pin of the base moved along its edge in run 18 against run 16's views (Taveta-DMB integration, Ports and pins).
 - The SRAM macros have only a typical Liberty view, so the figures that rest on them at SS and FF are estimates.
 - The Liberty views' output arcs are up to 2.5 ps earlier than the block (`make check-models`, run 19); allow 3 ps on the outputs for setup at the chip (Taveta-DMB integration, section Views).
 
-How it got here, in short: run 9 ran the scripted ECO round on the routed stock final database, and its base_eco ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was frozen ([run 9](runs/r07_frozen_base.rst)). Runs 10 to 12 built the two late changes on it, with timing rounds after each patch, until both ended SIGNOFF PASS: taveta_dmb-eco1 with +41.2 ps at SS and 173 changed cells, taveta_dmb-eco2 with +10.8 ps and 300 ([run 10](runs/r08_revisions.rst), [run 11](runs/r09_timing_rounds.rst), [run 12](runs/r10_path_placement.rst)). Run 13 rebuilt the base in one `make signoff` from a fresh clone. Run 14 found that the revisions repeat only at the thread count that built them (14, now ECO_CORES's default) and with the patch engine under a fixed hash seed, fixed both, rebuilt eco2 and added `make check-models`. Run 15 rebuilt eco1. Run 16 merged the chains of hold buffers into delay cells in a first ECO round, repaired what its route moved in a second, and froze the base again with 3,873 hold cells. Run 17 repaired hold with the delay cells at the tree stage and in the ECO round. Run 18 rebuilt the base with the decoder's batch-end repair; its database missed the clock slew limit on 20 pins. Run 19 added a third ECO round that gives those pins clock buffers of their own, and the base ended SIGNOFF PASS. Run 20 rebuilt both late changes on it.
+How it got here, in short: run 9 ran the scripted ECO round on the routed stock final database, and its base_eco ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was frozen ([run 9](runs/r07_frozen_base.rst)). Runs 10 to 12 built the two late changes on it, with timing rounds after each patch, until both ended SIGNOFF PASS: taveta_dmb-eco1 with +41.2 ps at SS and 173 changed cells, taveta_dmb-eco2 with +10.8 ps and 300 ([run 10](runs/r08_revisions.rst), [run 11](runs/r09_timing_rounds.rst), [run 12](runs/r10_path_placement.rst)). Run 13 rebuilt the base in one `make signoff` from a fresh clone. Run 14 found that the revisions repeat only at the thread count that built them (14, now ECO_CORES's default) and with the patch engine under a fixed hash seed, fixed both, rebuilt eco2 and added `make check-models`. Run 15 rebuilt eco1. Run 16 merged the chains of hold buffers into delay cells in a first ECO round, repaired what its route moved in a second, and froze the base again with 3,873 hold cells. Run 17 repaired hold with the delay cells at the tree stage and in the ECO round. Run 18 rebuilt the base with the decoder's batch-end repair; its database missed the clock slew limit on 20 pins. Run 19 added a third ECO round that gives those pins clock buffers of their own, and the base ended SIGNOFF PASS. Run 20 rebuilt both late changes on it, and run 21 rebuilt eco2 with a wider release of held M2 wires and signed it off.
 
 ## RTL freeze
 
@@ -65,21 +64,21 @@ The first freeze, of release 1.0, was run 9's base_eco with one ECO round (flow 
 
 Figures that rest on the SRAM macros are estimates, because the macros have only a typical Liberty view.
 
-Both late changes were rebuilt on the fourth freeze in run 20 ([runs/r18_revisions.rst](runs/r18_revisions.rst)). The figures are sign-off's:
+Both late changes were rebuilt on the fourth freeze, eco1 in run 20 ([runs/r18_revisions.rst](runs/r18_revisions.rst)) and eco2 in run 21 ([runs/r19_eco2_route.rst](runs/r19_eco2_route.rst)). The figures are sign-off's:
 
-| Target | taveta_dmb-eco1 (eco1_r2, run 20) | taveta_dmb-eco2 (eco2_r2, run 20) |
+| Target | taveta_dmb-eco1 (eco1_r2, run 20) | taveta_dmb-eco2 (eco2_r2, run 21) |
 |---|---|---|
-| cells changed against the frozen database (at most 300) | 144: 90 added, 22 removed, 32 resized (6 moved by legalization) | 296: 239 added, 46 removed, 11 resized (7 moved by legalization) |
+| cells changed against the frozen database (at most 300) | 144: 90 added, 22 removed, 32 resized (6 moved by legalization) | 296: 239 added, 46 removed, 11 resized (8 moved by legalization) |
 | new flops | 4, on three existing clock leaves, in chain 7 | 56, on 21 existing clock leaves, in chains 6 to 9 and 12 |
-| setup at SS, TT and FF | +20.6, +150.0 and +200.6 ps | +14.2, +140.5 and +197.0 ps |
-| hold at SS, TT and FF | +8.4, +5.6 and +4.2 ps | +9.1, +6.2 and +3.2 ps |
+| setup at SS, TT and FF | +20.6, +150.0 and +200.6 ps | +23.5, +143.3 and +196.9 ps |
+| hold at SS, TT and FF | +8.4, +5.6 and +4.2 ps | +8.9, +6.2 and +3.3 ps |
 | slew | no pin over (sign-off electrical) | no pin over (sign-off electrical) |
 | bench_node_rate_milli (at least 900) | 966 | 969 |
 | power and IR drop | 138.7 mW, 2.53% | 139.3 mW, 2.54% |
 | hold buffers (below 4,000) | 2,901 (own hold-buffers) | 2,903 (own hold-buffers) |
-| verdict | SIGNOFF PASS: 29 checks pass, recorded in runs/signoff.csv | SIGNOFF FAIL on routing alone: 2 M2 corner-spacing markers between held wires and new flops (signoff/pending); 29 checks pass, recorded in runs/signoff.csv |
+| verdict | SIGNOFF PASS: 29 checks pass, recorded in runs/signoff.csv | SIGNOFF PASS: 30 checks pass, recorded in runs/signoff.csv |
 
-eco1's patch changes 90 cells and leaves -231.7 ps at SS, because its gates and the spares that it reuses lie along paths that cross the die. Its first timing round repairs slew, setup to 25 ps and hold and comes out of its route at -17.2 ps; the second resizes 22 cells in passes that read the extraction again after each, without pin swaps, gate cloning or buffer removal, and reaches +20.6 ps. eco2's patch changes 248 cells and leaves -404.2 ps at SS; its first round adds 11 slew, 25 setup and 1 hold buffers and resizes 11 cells (296 in all) and comes out of its route at -33.7 ps, and its second resizes 12 of the cells already changed, at no cost, and reaches +14.2 ps.
+eco1's patch changes 90 cells and leaves -231.7 ps at SS, because its gates and the spares that it reuses lie along paths that cross the die. Its first timing round repairs slew, setup to 25 ps and hold and comes out of its route at -17.2 ps; the second resizes 22 cells in passes that read the extraction again after each, without pin swaps, gate cloning or buffer removal, and reaches +20.6 ps. eco2's patch changes 248 cells and leaves -419.5 ps at SS. Its first round adds 11 slew, 25 setup and 1 hold buffers and resizes 22 cells (296 in all) and comes out of its route at -34.5 ps, and its second resizes 13 of the cells already changed, at no cost, and reaches +23.5 ps.
 
 ## Layout of the repository
 
