@@ -1,7 +1,7 @@
 Run 21: eco2's route beside its new flops, and eco2 signed off
 ==============================================================
 
-Run 20 rebuilt taveta_dmb-eco2 on the fourth freeze, and its sign-off failed the routing check alone, on two M2 corner-spacing markers between held wires and new flops (Taveta-DMB runs, run 20). Run 21 widens the release of held M2 wires around those flops, rebuilds the revision in one ``make eco2``, and signs it off. It also adds the port-level case that run 20 left to be written for a surviving mutant. All figures come from the logs of this run, in the clone of run 18 (build under /var/cache), at the commits named below.
+Run 20 rebuilt taveta_dmb-eco2 on the fourth freeze, and its sign-off failed the routing check alone, on two M2 corner-spacing markers between held wires and new flops (Taveta-DMB runs, run 20). Run 21 widens the release of held M2 wires around those flops, rebuilds the revision in one ``make eco2``, and signs it off. It also adds the port-level case that run 20 left to be written for a surviving mutant, and rebuilds taveta_dmb-eco1 in one ``make eco1``. All figures come from the logs of this run, in the clone of run 18 (build under /var/cache), at the commits named below.
 
 Cause
 -----
@@ -108,8 +108,13 @@ Run 20's function checks left two control survivors in the revision's own logic.
 
 All 16 mutants of lanes 0 and 1 failed, and all 8 of lane 2 passed. With lane 2's term held, the outputs of ``in_step``, ``second_review``, ``contention``, ``writer_rate``, ``unequal_words``, ``packer_rate`` and ``same_block`` matched the revision cycle for cycle. This is a simulation, not a proof of equivalence, and sign-off's mutant check did not try one (the design has a cell that its prover cannot model). The other control survivor, the reset value of rotation_cycle, only shifts the rotation windows. No port-level case was written for it, and ``reset_aging`` of the crossbar bench still catches it. Sign-off's mutant draw was the same as in run 20 (27 of 30 and 18 of 20 caught).
 
+eco1 in one piece
+-----------------
+
+taveta_dmb-eco1's signed-off database was built by steps: synthesis, patch and first round in run 19, the second round in run 20. ``make eco1`` ran in one piece at 762e3ea in a second clone of the repository, whose build reads the same frozen base database (1 h 53 min). Its synthesis netlist equals run 19's except for the source paths in its attributes. The patch (90 cells, -231.7 ps at SS), the first round (-17.2 ps) and the second (+20.6 ps at SS, hold +4.2 ps at FF, 144 cells) gave the same figures, and the final netlist and SPEF equal those of the signed-off eco1_r2. ``make handoff VARIANT=eco1 FINAL_VARIANT=eco1`` in that clone wrote views equal byte for byte to views/eco1. ``signoff run signoff/taveta_dmb-eco1.toml --only lock,rebuilt,frozen`` passed on the rebuilt database. The full sign-off was not run on it again.
+
 Not run
 -------
 
-- ``make eco1`` in one piece at the current commit, and ``make revisions``, ``make final`` and ``make signoff``.
+- The full sign-off of the rebuilt eco1, and ``make revisions``, ``make final`` and ``make signoff``.
 - The probe of the flops' boxes and the mutant copy of the arbiter were run from scratch folders and are not committed.

@@ -261,7 +261,7 @@ Slow-corner figures are at SS 0.63 V 100 C with 5% OCV, 10% on the memories and 
      - r18_revisions
    * - 21
      - 90745a1 (base), eco/eco2 of 90f71c4, flow of 40c87ba
-     - one make eco2 with the ECO route releasing the held M2 wires that end within spacing of a new flop; hand-off views, sign-off
+     - one make eco2 with the ECO route releasing the held M2 wires that end within spacing of a new flop, hand-off views, sign-off; one make eco1 in a second clone, which gave eco1's netlist, SPEF and views again
      - +23.5 (sign-off, SS)
      - 0
      - +8.9 and +3.3 (sign-off, SS and FF)

@@ -11,12 +11,12 @@ The picture is the stock final database of run 7b, from the flow's final report 
 | Level | Final database | Rebuilt from a clean checkout by | Time and peak memory | signoff run | Run and commit |
 |---|---|---|---|---|---|
 | base | base_eco after three ECO rounds, the fourth netlist freeze (run 19) | `make signoff`; not run in one piece at the current commit: run 18 ran the stock flow and the first two rounds from a fresh clone at 90745a1, run 19 the third round at cf5ba07 in that clone, and the rest of the recipe by `make -o final signoff` after committing the views (see Open) | 3 h 8 min to the second round, 25 min for the third, 31 min for hand-off and sign-off; 43.8 GB used on the machine at most (run 18), 42.2 GB in the third round's process | SIGNOFF PASS, 28 checks | [run 19](runs/r17_clock_slew.rst), sign-off at cc6911b |
-| taveta_dmb-eco1 | eco1_r2 after the patch and two timing rounds, on run 19's freeze | `make eco1`, then `make handoff VARIANT=eco1 FINAL_VARIANT=eco1`; not run in one piece: run 19 ran the synthesis, the patch and the first round, run 20 the second round from the first (`make -f flow/eco.mk eco-timing-rounds ECO_REVISION=eco1 ECO_FIRST_ROUND=2`) | 26 min and 43.8 GB for the second round, 29 min for sign-off | SIGNOFF PASS, 29 checks | [run 20](runs/r18_revisions.rst), sign-off at 90f71c4 with the views and [frozen] list of d4d7366 |
-| taveta_dmb-eco2 | eco2_r2 after the patch and two timing rounds, on run 19's freeze | `make eco2`, then `make handoff VARIANT=eco2 FINAL_VARIANT=eco2`; run in one piece at 40c87ba (run 21) | 1 h 41 min and 46.8 GB for make eco2 (33 min for the patch's route, 19 min for the first round's, 16 min for the second's), 30 min for sign-off | SIGNOFF PASS, 30 checks | [run 21](runs/r19_eco2_route.rst), sign-off at 762e3ea with the views and [frozen] list committed after it |
+| taveta_dmb-eco1 | eco1_r2 after the patch and two timing rounds, on run 19's freeze | `make eco1`, then `make handoff VARIANT=eco1 FINAL_VARIANT=eco1`; run in one piece at 762e3ea in another clone (run 21), whose netlist, SPEF and hand-off views equal those of the signed-off database, built by steps in runs 19 and 20 | 1 h 53 min for make eco1 (run 21), 29 min for sign-off (run 20) | SIGNOFF PASS, 29 checks | [run 20](runs/r18_revisions.rst), sign-off at 90f71c4 with the views and [frozen] list of d4d7366; [run 21](runs/r19_eco2_route.rst) for the rebuild |
+| taveta_dmb-eco2 | eco2_r2 after the patch and two timing rounds, on run 19's freeze | `make eco2`, then `make handoff VARIANT=eco2 FINAL_VARIANT=eco2`; run in one piece at 40c87ba (run 21) | 1 h 41 min and 46.8 GB for make eco2 (33 min for the patch's application and route, 19 and 16 min for the two rounds, about 8 min for each step's final report), 30 min for sign-off | SIGNOFF PASS, 30 checks | [run 21](runs/r19_eco2_route.rst), sign-off at 762e3ea with the views and [frozen] list committed after it |
 
 Open:
 
-- taveta_dmb-eco1 has not been rebuilt by one `make eco1` at the current commit: its first round is run 19's and its second run 20's (see the table). `make revisions` (about four and a half hours by the steps of runs 20 and 21) would rebuild both late changes and run their sign-off.
+- `make revisions` has not run in one piece. `make eco1` and `make eco2` each ran in one piece in run 21, and only eco2's database was signed off from that run; `make revisions` (about four and a half hours by the steps of runs 20 and 21) would rebuild both late changes and run their sign-off.
 - taveta_dmb-eco2 uses 296 of its 300 cells and keeps +23.5 ps of setup at SS. Its worst path runs from lane 0's request_word through the aging mask and a base arbiter's priority chain, which the patch engine reuses for the grants, into lane 2's refusal_count.
 - Two mutants of eco2's own logic survive its sign-off benches: the reset value of the rotation, which no port shows and the crossbar bench's reset_aging catches, and lane 2's bank compare in bank 5's arbiter held true, which only adds a read of the bank that no lane is granted. The second was judged by simulation, not proven equivalent (Taveta-DMB arbitration aging revision, Verification).
 - `make signoff` has not run in one piece, and `make final` at the current commit (three rounds) has not run in one piece either: run 19's database is run 18's second round, built by a make of 90745a1 whose stock flow and first two rounds are those of the current commit, with the third round run on it at cf5ba07. Its sign-off run reads the committed views, so on a database that differs from the last recorded one it fails `rebuilt` until the new views are committed; runs 18 and 19 therefore committed the views and the checksum and ran the rest of the recipe with `make -o final signoff`.
@@ -25,7 +25,7 @@ Open:
 - The SRAM macros have only a typical Liberty view, so the figures that rest on them at SS and FF are estimates.
 - The Liberty views' output arcs are up to 2.5 ps earlier than the block (`make check-models`, run 19); allow 3 ps on the outputs for setup at the chip (Taveta-DMB integration, section Views).
 
-How it got here, in short: run 9 ran the scripted ECO round on the routed stock final database, and its base_eco ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was frozen ([run 9](runs/r07_frozen_base.rst)). Runs 10 to 12 built the two late changes on it, with timing rounds after each patch, until both ended SIGNOFF PASS: taveta_dmb-eco1 with +41.2 ps at SS and 173 changed cells, taveta_dmb-eco2 with +10.8 ps and 300 ([run 10](runs/r08_revisions.rst), [run 11](runs/r09_timing_rounds.rst), [run 12](runs/r10_path_placement.rst)). Run 13 rebuilt the base in one `make signoff` from a fresh clone. Run 14 found that the revisions repeat only at the thread count that built them (14, now ECO_CORES's default) and with the patch engine under a fixed hash seed, fixed both, rebuilt eco2 and added `make check-models`. Run 15 rebuilt eco1. Run 16 merged the chains of hold buffers into delay cells in a first ECO round, repaired what its route moved in a second, and froze the base again with 3,873 hold cells. Run 17 repaired hold with the delay cells at the tree stage and in the ECO round. Run 18 rebuilt the base with the decoder's batch-end repair; its database missed the clock slew limit on 20 pins. Run 19 added a third ECO round that gives those pins clock buffers of their own, and the base ended SIGNOFF PASS. Run 20 rebuilt both late changes on it, and run 21 rebuilt eco2 with a wider release of held M2 wires and signed it off.
+How it got here, in short: run 9 ran the scripted ECO round on the routed stock final database, and its base_eco ended SIGNOFF PASS (setup +45.2 ps at SS, hold +2.9 ps at FF) and was frozen ([run 9](runs/r07_frozen_base.rst)). Runs 10 to 12 built the two late changes on it, with timing rounds after each patch, until both ended SIGNOFF PASS: taveta_dmb-eco1 with +41.2 ps at SS and 173 changed cells, taveta_dmb-eco2 with +10.8 ps and 300 ([run 10](runs/r08_revisions.rst), [run 11](runs/r09_timing_rounds.rst), [run 12](runs/r10_path_placement.rst)). Run 13 rebuilt the base in one `make signoff` from a fresh clone. Run 14 found that the revisions repeat only at the thread count that built them (14, now ECO_CORES's default) and with the patch engine under a fixed hash seed, fixed both, rebuilt eco2 and added `make check-models`. Run 15 rebuilt eco1. Run 16 merged the chains of hold buffers into delay cells in a first ECO round, repaired what its route moved in a second, and froze the base again with 3,873 hold cells. Run 17 repaired hold with the delay cells at the tree stage and in the ECO round. Run 18 rebuilt the base with the decoder's batch-end repair; its database missed the clock slew limit on 20 pins. Run 19 added a third ECO round that gives those pins clock buffers of their own, and the base ended SIGNOFF PASS. Run 20 rebuilt both late changes on it, and run 21 rebuilt eco2 with a wider release of held M2 wires and signed it off, and rebuilt eco1 in one piece to the same database as before.
 
 ## RTL freeze
 
