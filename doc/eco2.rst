@@ -309,7 +309,7 @@ Twelve hand-made mutants of the aging logic were built and run on the directed r
    * - equal words not shared
      - every run under the arbitration check, and ``equal_word``
 
-The sign-off tool runs the design, bench, coverage and mutant checks on the revision's configuration (signoff/taveta_dmb-eco2.toml), with the five port-level cases as an extra bench. In run 21 they pass, with 100% of lines and 98.9% of branches covered, and 27 of 30 and 18 of 20 mutants caught. The port-level benches cannot see the arbitration, which only moves records in time. Three survivors lie in base lines or in lines copied from the base design, and are those of the base run (Taveta-DMB verification, the node fetch's part-select, a bank's write-data clock gate held enabled and a lane's triangle store enable held high). Two control survivors are the revision's own. The reset value of rotation_cycle only shifts the rotation windows, which no port shows, and ``reset_aging`` checks the move at cycle 24 and fails on it. The other is lane 2's bank compare in bank 5's priority chain held true. Lane 2 comes last in the chain, so the mutated term acts only when no other lane asks at that bank, and then it adds a read of the bank that no lane is granted. The revision's outputs stayed the same cycle for cycle on ``in_step``, ``second_review``, ``contention``, ``writer_rate``, ``unequal_words``, ``packer_rate`` and ``same_block`` with it, which is a simulation and not a proof. The same compare held true for lane 0 or lane 1, at any of the eight banks, hands a granted lane the word of another lane's index, and ``unequal_words`` fails on each of those 16 mutants, as do ``contention`` and ``in_step`` at bank 5.
+The sign-off tool runs the design, bench, coverage and mutant checks on the revision's configuration (signoff/taveta_dmb-eco2.toml), with the five port-level cases as an extra bench. In run 21 they pass, with 100% of lines and 98.9% of branches covered, and 27 of 30 and 18 of 20 mutants caught. The port-level benches cannot see the arbitration, which only moves records in time. Three survivors lie in base lines or in lines copied from the base design, and are those of the base run: the node fetch's part-select, a bank's write-data clock gate held enabled and a lane's triangle store enable held high (Taveta-DMB verification, Not checked). Two control survivors are the revision's own. The reset value of rotation_cycle only shifts the rotation windows, which no port shows, and ``reset_aging`` checks the move at cycle 24 and fails on it. The other is lane 2's bank compare in bank 5's priority chain held true. Lane 2 comes last in the chain, so the mutated term acts only when no other lane asks at that bank, and then it adds a read of the bank that no lane is granted. The revision's outputs stayed the same cycle for cycle on ``in_step``, ``second_review``, ``contention``, ``writer_rate``, ``unequal_words``, ``packer_rate`` and ``same_block`` with it, which is a simulation and not a proof. The same compare held true for lane 0 or lane 1, at any of the eight banks, hands a granted lane the word of another lane's index, and ``unequal_words`` fails on each of those 16 mutants, as do ``contention`` and ``in_step`` at bank 5.
 
 The project's four-state check (``tests/xprop/tb_xprop.v`` with Icarus) passes on the revision's RTL: in_ready, out_valid and cp_status are known in all 64 cycles after a 4-edge reset.
 
